@@ -177,7 +177,11 @@ estimate_parasitics -placement
 # thus shares its part of the tree with the decision flops. The feed then
 # moves up the branch, never past a clock gate, until the macro is clocked
 # about macro_lead_ps ahead of that flop, since the paths into the macros
-# have room and the paths out of them do not.
+# have room and the paths out of them do not. It moves only to drivers within
+# macro_feed_reach of the macro. Run b06 let it climb to a root net, which
+# then ran to 18 macros across the die, and global routing made that net's
+# slew 1.5 ns.
+set macro_feed_reach 25.0                 ;# um, driver to macro buffer
 proc output_arrival {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -247,7 +251,13 @@ dict for {name feed} $macro_feeds {
     set own_delay [expr {[output_arrival $buffer] - [output_arrival $first_driver]}]
     set chosen [lindex $feeds 0]
     set chosen_error ""
+    lassign [$buffer getLocation] buffer_x buffer_y
     foreach candidate $feeds {
+        set driver [driver_of $candidate]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set reach [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / double($dbu)}]
+        if {$candidate ne [lindex $feeds 0] && $reach > $macro_feed_reach} continue
         set estimate [expr {[output_arrival [driver_of $candidate]] + $own_delay}]
         set error [expr {abs($estimate - $target)}]
         if {$chosen_error eq "" || $error < $chosen_error} {
