@@ -31,10 +31,15 @@ set clock_tree_built 1
 read_sdc flow/constraints/$mode.sdc
 
 # PARASITICS
-set spefs [glob -nocomplain build/signoff/*/parasitics/*$corner*.spef]
-if {[llength $spefs]} {
-    read_spef [lindex $spefs 0]
-    set parasitics [lindex $spefs 0]
+# The routed database is read with the sign-off run's extracted SPEF of this
+# corner, and fails without it. A tree database gets the placement estimate.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/signoff/full/parasitics/[string toupper $corner].spef"}]
+if {[file exists $spef]} {
+    read_spef $spef
+    set parasitics $spef
+} elseif {[file tail $odb] eq "6_final.odb"} {
+    puts "FAIL no extracted parasitics at $spef for the routed database"
+    exit 1
 } else {
     source $platform_dir/setRC.tcl
     set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -24,7 +24,7 @@ def loads(cells):
     return sinks
 
 
-# A chain passes buffers, inverters and the AND gate that holds scan_out low
+# A chain passes buffers, delay cells, inverters and the AND gate that holds scan_out low
 # outside shift. Each SDFH stage inverts, since it drives QN.
 def follow(net, cells, sinks):
     found = []
@@ -42,7 +42,7 @@ def follow(net, cells, sinks):
             master, pins = cells[name]
             if master.startswith('SDFH') and pin == 'SI':
                 found.append(('flop', name, parity))
-            elif master.startswith('BUF') and pin == 'A':
+            elif master.startswith(('BUF', 'HB')) and pin == 'A':
                 stack.append((pins['Y'], parity))
             elif master.startswith('INV') and pin == 'A':
                 stack.append((pins['Y'], parity ^ 1))
