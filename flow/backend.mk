@@ -5,9 +5,10 @@ KLAYOUT ?= klayout
 BACKEND := $(COMMON) flow/backend.tcl
 INPUTS_scan_chains := $(BACKEND) flow/scripts/scan_chains.tcl
 INPUTS_cts := $(BACKEND) flow/scripts/cts.tcl flow/constraints/func.sdc
-INPUTS_repair_cts := $(BACKEND) flow/scripts/repair_cts.tcl flow/constraints/func.sdc
-INPUTS_global_route := $(BACKEND) flow/scripts/global_route.tcl flow/constraints/func.sdc
+INPUTS_repair_cts := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/repair_cts.tcl flow/constraints/func.sdc
+INPUTS_global_route := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/global_route.tcl flow/constraints/func.sdc
 INPUTS_detail_route := $(BACKEND) flow/scripts/detail_route.tcl
+INPUTS_eco := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/eco.tcl flow/constraints/func.sdc
 INPUTS_finish := $(BACKEND) flow/scripts/finish.tcl
 INPUTS_gds := $(BACKEND) flow/backend.mk
 INPUTS_report_backend := $(BACKEND) flow/scripts/report_backend.tcl flow/constraints/func.sdc
@@ -28,7 +29,11 @@ $(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/global_route.hash $(BUILD_DIR)/12
 $(BUILD_DIR)/14_detail_route.odb: $(BUILD_DIR)/detail_route.hash $(BUILD_DIR)/13_global_route.odb
 	$(call run_openroad,detail_route)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash $(BUILD_DIR)/14_detail_route.odb
+# Timing repair on the extracted wires of the routed block, then routing again.
+$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/14_detail_route.odb
+	$(call run_openroad,eco)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash $(BUILD_DIR)/15_eco.odb
 	$(call run_openroad,finish)
 
 # GDS
@@ -57,12 +62,13 @@ $(BUILD_DIR)/reports/backend_%_tt.txt: $(BUILD_DIR)/report_backend.hash $(BUILD_
 	@CORNERS=tt STAGE=$* $(OPENROAD) flow/scripts/report_backend.tcl > $(BUILD_DIR)/logs/report_backend_$*_tt.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/report_backend_$*_tt.log; exit 1)
 
-.PHONY: scan_chains cts repair_cts global_route detail_route finish gds report-cts report-repair report-route report-final
+.PHONY: scan_chains cts repair_cts global_route detail_route eco finish gds report-cts report-repair report-route report-final
 scan_chains: $(BUILD_DIR)/10_scan_chains.odb
 cts: $(BUILD_DIR)/11_cts.odb
 repair_cts: $(BUILD_DIR)/12_repair.odb
 global_route: $(BUILD_DIR)/13_global_route.odb
 detail_route: $(BUILD_DIR)/14_detail_route.odb
+eco: $(BUILD_DIR)/15_eco.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 report-cts: $(BUILD_DIR)/reports/backend_11_cts_ss_ff.txt
@@ -83,3 +89,25 @@ signoff: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j 8 || status=1; \
 	$(MAKE) --no-print-directory own-checks check-withdrawn-final || status=1; \
 	exit $$status
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SPEF and a timing model for each corner, and the
+# SDC of each mode, from the final database.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+
+$(VIEWS_DIR)/ridgway_mag_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds flow/scripts/views.tcl
+	@echo "views $*"
+	@CORNER=$* $(OPENROAD) flow/scripts/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 || \
+	    (tail -30 $(BUILD_DIR)/logs/views_$*.log; exit 1)
+
+$(VIEWS_DIR)/ridgway_mag_%.sdc: $(BUILD_DIR)/6_final.odb flow/scripts/views_sdc.tcl flow/constraints/%.sdc
+	@echo "views $*.sdc"
+	@MODE=$* $(OPENROAD) flow/scripts/views_sdc.tcl > $(BUILD_DIR)/logs/views_$*_sdc.log 2>&1 || \
+	    (tail -30 $(BUILD_DIR)/logs/views_$*_sdc.log; exit 1)
+
+.PHONY: views
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ridgway_mag_$(corner).lib) \
+       $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ridgway_mag_$(mode).sdc)
+	@ls $(VIEWS_DIR)

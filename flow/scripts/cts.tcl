@@ -272,6 +272,44 @@ dict for {name feed} $macro_feeds {
     puts $macro_report [format "%-40s level %d of %d, flop %s" $name [expr {[lsearch $feeds $chosen] + 1}] \
         [llength $feeds] [$flop getName]]
 }
+# MACRO CLOCK GROUPS
+# Macro buffers that share a feed get a buffer of their own on the net above
+# that feed, placed at their centre. In run b07 eight window macro buffers on
+# one branch of the register tree slowed that branch by 60 ps at global route,
+# and its flops then missed setup against their neighbours on the other branch.
+set groups {}
+dict for {name feed} $macro_feeds {
+    set buffer [lindex $feed 0]
+    dict lappend groups [[[$buffer findITerm A] getNet] getName] $buffer
+}
+set group_index 0
+dict for {net_name buffers} $groups {
+    if {[llength $buffers] < 2} continue
+    set driver [driver_of [$block findNet $net_name]]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set total_x 0
+    set total_y 0
+    foreach buffer $buffers {
+        lassign [$buffer getLocation] buffer_x buffer_y
+        incr total_x $buffer_x
+        incr total_y $buffer_y
+    }
+    set group [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] macro_clock_group_$group_index]
+    $group setLocation [expr {$total_x / [llength $buffers]}] [expr {$total_y / [llength $buffers]}]
+    $group setPlacementStatus PLACED
+    [$group findITerm A] connect [[$driver findITerm A] getNet]
+    set group_net [odb::dbNet_create $block macro_clock_group_net_$group_index]
+    $group_net setSigType CLOCK
+    [$group findITerm Y] connect $group_net
+    foreach buffer $buffers {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $group_net
+    }
+    puts $macro_report [format "group %d: %d macro buffers from %s" $group_index [llength $buffers] $net_name]
+    incr group_index
+}
+detailed_placement
+
 estimate_parasitics -placement
 foreach pair $macro_pins {
     lassign $pair iterm flops

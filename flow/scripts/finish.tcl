@@ -1,7 +1,7 @@
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
-read_db $build_dir/14_detail_route.odb
+read_db $build_dir/15_eco.odb
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this finds nothing unless
@@ -9,6 +9,12 @@ read_db $build_dir/14_detail_route.odb
 check_antennas -report_file $build_dir/reports/antenna.rpt
 
 # FILL
+# Each threshold voltage has its own implant layer, so every flavour needs its
+# own fillers.
+set fill_masters {}
+foreach tag $vt_tags {
+    lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

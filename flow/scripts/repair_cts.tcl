@@ -1,5 +1,6 @@
 source flow/scripts/tech.tcl
 source flow/backend.tcl
+source flow/scripts/scan_hold.tcl
 
 # Port budgets count from the clock arrival at the registers, so the SDC is
 # read with the tree built, which gives each port delay its reference pin.
@@ -34,46 +35,7 @@ set_dont_use [get_lib_cells */HB*]
 unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 estimate_parasitics -placement
 
-set block [ord::get_db_block]
-set delay_masters {}
-foreach {limit master} $scan_hold_cells {
-    lappend delay_masters $limit [[ord::get_db] findMaster $master]
-}
-# Slacks are all read before the first edit, since each edit would start
-# the timing update again.
-set failing {}
-foreach pin [get_pins -hierarchical */SI] {
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack >= $hold_margin} continue
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "" || $iterm eq "NULL"} continue
-    lappend failing [list $iterm [expr {$hold_margin - $slack}]]
-}
-set link 0
-foreach item $failing {
-    lassign $item iterm need
-    set net [$iterm getNet]
-    lassign [$iterm getAvgXY] found x y
-    while {$need > 0} {
-        set chosen ""
-        foreach {limit master} $delay_masters {
-            set chosen $master
-            if {$need <= $limit} break
-        }
-        set delay [odb::dbInst_create $block $chosen scan_hold_$link]
-        $delay setLocation [expr {int($x)}] [expr {int($y)}]
-        $delay setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block scan_hold_net_$link]
-        [$delay findITerm A] connect $net
-        [$delay findITerm Y] connect $delayed
-        $iterm disconnect
-        $iterm connect $delayed
-        set net $delayed
-        set need [expr {$need - $limit}]
-        incr link
-    }
-}
-puts "scan hold delay cells $link"
+repair_scan_hold scan_hold
 detailed_placement
 check_placement -verbose
 global_connect
