@@ -120,15 +120,6 @@ runs/placed.png: $(BUILD_DIR)/9_place_detail.odb flow/scripts/picture.tcl flow/s
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/9_place_detail.def $(BUILD_DIR)/9_place_detail.lefs $@
 
 # HAND-OFF VIEWS
-.PHONY: views
-views: $(BUILD_DIR)/1_synth.v
-	@mkdir -p $(BUILD_DIR)/views
-	cp $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/views/ridgway_mag.v
-	cp flow/constraints/func.sdc $(BUILD_DIR)/views/ridgway_mag_func.sdc
-	cp flow/constraints/shift.sdc $(BUILD_DIR)/views/ridgway_mag_shift.sdc
-	@echo "GDS, LEF, Liberty and SPEF need the routed database, which the flow does not build yet"
-	@exit 1
-
 # CI
 .PHONY: ci-flow test
 ci-flow: report-global check-floorplan check-floorplan-bad early
