@@ -290,7 +290,28 @@ The outline is 3:2, wider than tall. Standard cells and macros cover 53% of the
 core at the first floorplan, taken from the synthesized netlist. The macros
 cover 8,661 um2 (seven 16.72 x 42 um and sixteen 8.36 x 28 um). With about
 7,500 um2 of standard cells the core is about 30,500 um2, about 214 x 143 um.
-The flow derives the exact figure from the netlist and the run records give it.
+The first floorplans derived the core from the netlist.
+
+The RTL is frozen at commit 2f71d08. Its synthesized netlist has 5,919 um2 of
+standard cells and 8,661 um2 of macros, and at 53% they give the outline below,
+which the floorplan script now sets as fixed figures. Later RTL changes need a
+reason from a report, a review finding or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 207.252
+     - 139.860
+   * - Core
+     - 202.932
+     - 135.540
+
+The core is 3:2 within 0.2% (whole rows of 0.27 um and whole sites of
+0.054 um), and the die adds 2.16 um on each side for the pins.
 
 - The seven 256x64 macros form one row along the south side, lifted off the
   south edge by a band of rows that serves the south pins. West to east, VLAN 0

@@ -11,8 +11,11 @@ link_design $top
 read_sdc flow/constraints/func.sdc
 
 # CORE SIZE
-# The core is sized from the synthesized cells and macros at the starting
-# utilization, 3:2 and wider than tall.
+# Fixed at RTL freeze: 53% of this core was covered by the frozen netlist's
+# cells and macros at its first floorplan, 3:2 and wider than tall.
+set core_width 202.932
+set core_height 135.540
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set cell_area 0.0
@@ -26,13 +29,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {sqrt($core_area * $aspect_width / $aspect_height)}]
-set core_height [expr {$core_width * $aspect_height / $aspect_width}]
-
-# Height in whole rows; the width then restores the area, in whole sites.
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
