@@ -11,3 +11,11 @@ current-rtl-back-end,b06,260a87b,9_place_detail,16.7,0.0,,,,15628
 current-rtl-back-end,b06,260a87b,11_cts,-208.3,-67562.7,,,,
 current-rtl-back-end,b06,260a87b,12_repair,-2.1,-9.7,8.7,,,16637
 current-rtl-back-end,b06,260a87b,13_global_route,-751.3,-493102.7,-584.8,0,,16637
+macro-feed-reach,b07,d5a5f8b,12_repair,-2.1,-9.7,8.2,,,16624
+macro-feed-reach,b07,d5a5f8b,13_global_route,-286.3,-17659.3,-86.5,0,,16624
+macro-feed-reach,b07,d5a5f8b,14_detail_route,,,,,0,
+macro-feed-reach,b07,d5a5f8b,6_final_signoff,-378.8,-24030.0,-96.3,,0,
+macro-groups-route-repair,b08,cbae944,12_repair,-2.1,-9.7,8.6,,,16605
+macro-groups-route-repair,b08,cbae944,13_global_route,-273.7,-6952.1,-34.7,0,,16818
+macro-groups-route-repair,b08,cbae944,14_detail_route,,,,,0,
+macro-groups-route-repair,b08,cbae944,6_final_signoff,-237.0,-6215.0,-13.5,,,

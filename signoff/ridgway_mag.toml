@@ -36,6 +36,16 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
 
 # POWER
+# Outside shift the scan ports carry no data, and the SDC gives them the
+# budgets of the descriptor and record ports.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [power]
 workload = "test=workload"
 

@@ -50,8 +50,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # SCAN PORTS
 # Outside shift the scan inputs reach only the first flop of each chain, whose
 # SI checks stay live, and scan_en holds the outputs low. They get the budgets
-# of their neighbours, the descriptor ports for the clk chains and APB for the
-# pclk chain.
+# of the descriptor and record ports, against the clock of their chain.
 proc scan_bits {name first last} {
     set names {}
     for {set bit $first} {$bit <= $last} {incr bit} {
@@ -63,9 +62,9 @@ set_input_delay {*}$core_outside -max 450 [get_ports [scan_bits scan_in 0 14]]
 set_input_delay {*}$core_outside -min 0 [get_ports [scan_bits scan_in 0 14]]
 set_output_delay {*}$core_outside -max 400 [get_ports [scan_bits scan_out 0 14]]
 set_output_delay {*}$core_outside -min 0 [get_ports [scan_bits scan_out 0 14]]
-set_input_delay {*}$apb_outside -max 5000 [get_ports scan_in[15]]
+set_input_delay {*}$apb_outside -max 450 [get_ports scan_in[15]]
 set_input_delay {*}$apb_outside -min 0 [get_ports scan_in[15]]
-set_output_delay {*}$apb_outside -max 5000 [get_ports scan_out[15]]
+set_output_delay {*}$apb_outside -max 400 [get_ports scan_out[15]]
 set_output_delay {*}$apb_outside -min 0 [get_ports scan_out[15]]
 
 # RESETS

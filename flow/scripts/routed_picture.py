@@ -13,7 +13,16 @@ view.load_layer_props(layer_properties)
 view.max_hier()
 view.zoom_fit()
 
-# Cells are shown as their outlines, with the routing metals on top.
-view.min_hier_levels = 0
-view.max_hier_levels = 1
+# SIGNAL METALS
+# Only the drawn routing layers M2 to M7 are shown, solid. M8 and M9 carry the
+# power grid alone and would cover the rest.
+colours = {"M2": 0x1f77b4, "M3": 0x2ca02c, "M4": 0xff7f0e, "M5": 0xd62728, "M6": 0x9467bd, "M7": 0x8c564b}
+for layer in view.each_layer():
+    words = layer.name.split()
+    layer.visible = len(words) >= 5 and words[3] in colours and words[4] == "drawing"
+    if layer.visible:
+        layer.fill_color = colours[words[3]]
+        layer.frame_color = colours[words[3]]
+        layer.dither_pattern = 1
+        layer.transparent = False
 view.save_image(png_path, 1200, 820)
