@@ -19,3 +19,6 @@ macro-groups-route-repair,b08,cbae944,12_repair,-2.1,-9.7,8.6,,,16605
 macro-groups-route-repair,b08,cbae944,13_global_route,-273.7,-6952.1,-34.7,0,,16818
 macro-groups-route-repair,b08,cbae944,14_detail_route,,,,,0,
 macro-groups-route-repair,b08,cbae944,6_final_signoff,-237.0,-6215.0,-13.5,,,
+macro-groups-route-repair,b08,cbae944,6_final_signoff_full,-237.0,-6215.0,-74.1,,0,
+eco-whole-signoff,b09,239afe3,15_eco,,,,,2,
+eco-whole-signoff,b09,239afe3,6_final_signoff,-88.1,-449.3,-8.0,,2,

@@ -6,11 +6,9 @@ build=${BUILD_DIR:-build/ridgway_mag}
 mkdir -p $out $out/cells
 
 # NETLIST
-# The final netlist, else one written from the final or highest-stage database.
+# Written from the final or highest-stage database without taps and fillers,
+# which have no simulation model.
 netlist=${NETLIST:-}
-if [ -z "$netlist" ] && [ -f $build/6_final.v ]; then
-    netlist=$build/6_final.v
-fi
 if [ -z "$netlist" ]; then
     odb=${ODB:-}
     [ -z "$odb" ] && [ -f $build/6_final.odb ] && odb=$build/6_final.odb
