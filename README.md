@@ -22,9 +22,8 @@ The design is **not signed off**. It is routed, with GDS, and the whole
 `signoff run` has run on it in both modes at SS, TT and FF (run b09). Setup
 misses by 88 ps at SS on the window's decision loop (12 endpoints), one chain
 link misses hold by 8 ps at FF, 85 pins are over the slew limit, two M3
-spacing markers stand beside a window macro, and clock-pin slew, port skew,
-and skew misses its target. Every miss is listed in
-`signoff/pending`.
+spacing markers stand beside a window macro, and clock-pin slew, port skew
+and clock skew miss their limits. Every miss is listed in `signoff/pending`.
 
 The RTL is frozen at commit 2f71d08. The outline that 53% starting
 utilization gave for its netlist is fixed in the floorplan script: die
@@ -38,15 +37,15 @@ change only our checks and the documents (runs/b09.rst).
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench, run b09 |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench, run b09 |
 | Setup at SS, func | WNS >= 0 | -88.1 ps, 12 of 22,632 endpoints | sign-off slack, run b09, open |
-| Hold at FF, func and shift | WNS >= 0 | -8.0 ps, 1 endpoint | sign-off slack, run b09, open |
+| Hold at FF and TT, func and shift | WNS >= 0 | -8.0 ps at FF, -3.5 ps at TT, 1 endpoint | sign-off slack, run b09, open |
 | Setup at TT and FF, shift at every corner | WNS >= 0 | met | sign-off slack, run b09 |
 | Slew and capacitance | Liberty limits | slew: 85 pins over at SS; capacitance met | sign-off electrical, run b09, open |
 | Clock skew, SS / TT / FF | 80 ps, window subtree 30 ps | 191.0 / 158.8 / 144.3 ps, window subtree 191.0 / 158.8 / 143.5 ps (extracted wires; shift mode not timed) | `make check-clock_skew`, run b09, open |
 | Clock-pin slew and port skew | sign-off limits | slew 142.4 ps at TT against 60 at 30 pins; port skew 67.3 ps at SS against 50 at 2 of 272 registers | sign-off clocks, run b09, open |
 | Routing | no marker | 2 M3 spacing markers | sign-off routing, run b09, open |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs, run b09 |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV) (estimate: macro power as specified) | sign-off ir, run b09 |
-| Power, workload | | 101.7, of which 96.0 in the macros mW (estimate) | sign-off power, run b09 |
+| Static IR drop | 3% per rail | 2.13%, 14.9 mV (estimate, macro power as specified) | sign-off ir, run b09 |
+| Power, workload | | 101.7 mW, of which 96.0 mW in the macros (estimate) | sign-off power, run b09 |
 | Idle power ratio at TT | at most 15% | 14.80% (estimate: 0.742 of 5.016 mW, extracted TT wires) | `make check-idle_power`, run b09 |
 | SLVT share | at most 32% | 14.92% of 51,088 cells | `make check-slvt_share`, run b09 |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
