@@ -119,7 +119,6 @@ runs/placed.png: $(BUILD_DIR)/9_place_detail.odb flow/scripts/picture.tcl flow/s
 	$(call run_openroad,picture,9_place_detail)
 	$(PYTHON_EXE) flow/scripts/picture.py $(BUILD_DIR)/9_place_detail.def $(BUILD_DIR)/9_place_detail.lefs $@
 
-# HAND-OFF VIEWS
 # CI
 .PHONY: ci-flow test
 ci-flow: report-global check-floorplan check-floorplan-bad early

@@ -15,18 +15,13 @@ set clock_port_nets {clk pclk}
 
 # TIMING REPAIR
 set hold_margin 10
-set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # ROUTING
 set route_signal_layers {M2 M7}
 set route_clock_layers {M4 M7}
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_top_layer M7
 set drt_end_iteration 30
 set antenna_iterations 3
-
-# FILL
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # PARASITICS
 # The platform gives M8 and M9 no resistance, which stops the drop and final reports.

@@ -1,4 +1,5 @@
 source flow/scripts/tech.tcl
+source scripts/block_parasitics.tcl
 
 # SESSION
 # One mode and one corner per session, named by MODE and CORNER.
@@ -31,21 +32,7 @@ set clock_tree_built 1
 read_sdc flow/constraints/$mode.sdc
 
 # PARASITICS
-# The routed database is read with the sign-off run's extracted SPEF of this
-# corner, and fails without it. A tree database gets the placement estimate.
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/signoff/full/parasitics/[string toupper $corner].spef"}]
-if {[file exists $spef]} {
-    read_spef $spef
-    set parasitics $spef
-} elseif {[file tail $odb] eq "6_final.odb"} {
-    puts "FAIL no extracted parasitics at $spef for the routed database"
-    exit 1
-} else {
-    source $platform_dir/setRC.tcl
-    set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-    estimate_parasitics -placement
-    set parasitics "estimated from placement, no extracted SPEF found"
-}
+set parasitics [read_block_parasitics $odb $corner]
 puts "database $odb, mode $mode, corner $corner, parasitics $parasitics"
 
 # CLOCK PINS

@@ -1,4 +1,5 @@
 source flow/scripts/tech.tcl
+source scripts/block_parasitics.tcl
 
 # SESSION
 # Typical corner, functional constraints, activity of one window from SAIF.
@@ -10,20 +11,7 @@ if {[info exists ::env(ODB)] && $::env(ODB) ne ""} {
     read_db $::env(ODB)
     set clock_tree_built 1
     read_sdc flow/constraints/func.sdc
-    # A routed database is read with the sign-off run's extracted TT wires.
-    set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "build/signoff/full/parasitics/TT.spef"}]
-    if {[file exists $spef]} {
-        read_spef $spef
-        puts "parasitics extracted, $spef"
-    } elseif {[file tail $::env(ODB)] eq "6_final.odb"} {
-        puts "FAIL no extracted parasitics at $spef for the routed database"
-        exit 1
-    } else {
-        source $platform_dir/setRC.tcl
-        set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-        estimate_parasitics -placement
-        puts "parasitics estimated from the placement of $::env(ODB)"
-    }
+    puts "parasitics [read_block_parasitics $::env(ODB) tt]"
 } else {
     foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
         read_lef $lef

@@ -35,7 +35,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
 
-# POWER
 # Outside shift the scan ports carry no data, and the SDC gives them the
 # budgets of the descriptor and record ports.
 [[timing.port]]
@@ -46,6 +45,7 @@ output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# POWER
 [power]
 workload = "test=workload"
 

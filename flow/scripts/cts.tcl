@@ -258,7 +258,7 @@ dict for {name feed} $macro_feeds {
         lassign [$driver getLocation] driver_x driver_y
         set reach [expr {(abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)) / double($dbu)}]
         if {$candidate ne [lindex $feeds 0] && $reach > $macro_feed_reach} continue
-        set estimate [expr {[output_arrival [driver_of $candidate]] + $own_delay}]
+        set estimate [expr {[output_arrival $driver] + $own_delay}]
         set error [expr {abs($estimate - $target)}]
         if {$chosen_error eq "" || $error < $chosen_error} {
             set chosen $candidate

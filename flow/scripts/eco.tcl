@@ -29,11 +29,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*]
-unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_functional_hold
 repair_scan_hold eco_hold
 detailed_placement
 check_placement -verbose

@@ -29,11 +29,7 @@ global_route -end_incremental -congestion_report_file $build_dir/reports/congest
 # Setup at SS and functional hold at FF, then the chain links, as after the tree.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*]
-unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_functional_hold
 # The delay cells are made while incremental routing is open, so the router
 # knows their nets when detailed_placement moves them (it crashed otherwise).
 global_route -start_incremental

@@ -28,11 +28,7 @@ estimate_parasitics -placement
 # 7,003 chain links failed hold by up to 83 ps. repair_timing did not finish
 # them in 12 minutes, so it repairs the functional paths with those checks
 # disabled, and each failing link then gets delay cells by its slack.
-set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
-unset_dont_use [get_lib_cells */HB*]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use [get_lib_cells */HB*]
-unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+repair_functional_hold
 estimate_parasitics -placement
 
 repair_scan_hold scan_hold

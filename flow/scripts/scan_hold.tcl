@@ -1,3 +1,14 @@
+# Functional hold at FF with the scan flops' SI checks disabled, since they
+# stay live with scan_en at 0. The chain links are left to repair_scan_hold.
+proc repair_functional_hold {} {
+    global hold_margin
+    set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+    unset_dont_use [get_lib_cells */HB*]
+    repair_timing -hold -hold_margin $hold_margin
+    set_dont_use [get_lib_cells */HB*]
+    unset_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+}
+
 # Delay cells on each chain link that misses hold at FF, by its slack.
 # Slacks are all read before the first edit, since each edit would start
 # the timing update again.
