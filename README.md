@@ -29,8 +29,10 @@ The RTL is frozen at commit 2f71d08. The outline that 53% starting
 utilization gave for its netlist is fixed in the floorplan script: die
 207.252 x 139.860 um, core 202.932 x 135.540 um. The figures below come from
 run b09 unless the source says otherwise. Its flow files are those of commit
-239afe3, its database up to detailed routing is run b08's, and later commits
-change only our checks and the documents (runs/b09.rst).
+239afe3, and its database up to detailed routing is run b08's
+(runs/b09.rst). Later commits change our checks and the documents, and
+b0e3b68 folds a repeated hold-repair sequence of the flow into one procedure
+without changing what it runs.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
