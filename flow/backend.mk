@@ -4,11 +4,11 @@ KLAYOUT ?= klayout
 # BACK-END STAGE INPUTS
 BACKEND := $(COMMON) flow/backend.tcl
 INPUTS_scan_chains := $(BACKEND) flow/scripts/scan_chains.tcl
-INPUTS_cts := $(BACKEND) flow/scripts/cts.tcl flow/constraints/func.sdc
+INPUTS_cts := $(BACKEND) flow/scripts/clock_balance.tcl flow/scripts/cts.tcl flow/constraints/func.sdc
 INPUTS_repair_cts := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/scan_order.tcl flow/scripts/repair_cts.tcl flow/constraints/func.sdc
 INPUTS_global_route := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/global_route.tcl flow/constraints/func.sdc
 INPUTS_detail_route := $(BACKEND) flow/scripts/detail_route.tcl
-INPUTS_eco := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/eco.tcl flow/constraints/func.sdc
+INPUTS_eco := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/clock_balance.tcl flow/scripts/eco.tcl flow/constraints/func.sdc
 INPUTS_finish := $(BACKEND) flow/scripts/finish.tcl
 INPUTS_gds := $(BACKEND) flow/backend.mk
 INPUTS_report_backend := $(BACKEND) flow/scripts/report_backend.tcl flow/constraints/func.sdc

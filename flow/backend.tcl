@@ -10,6 +10,10 @@ set cts_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_pad_delay_ps 24                   ;# one BUFx12 in a padding chain, at SS
+set cts_leaf_span 35                      ;# um, half perimeter of a leaf's register pins
+# Balance groups: a scope on instance names and the band either side of the
+# median that its clock pins are held to (flow/scripts/clock_balance.tcl).
+set clock_balance_groups {* 20 u_window.* 10}
 set macro_lead_ps 20                       ;# macros clocked ahead of their flops
 set clock_port_nets {clk pclk}
 set root_gate_name u_clock_ctrl.u_root_gate.u_cell
@@ -18,6 +22,8 @@ set window_channels 4                     ;# channel w holds word w of every ban
 
 # TIMING REPAIR
 set hold_margin 10
+set eco_slew_margin 10                    ;# percent, on extracted wires before the reroute
+set eco_setup_margin 10                   ;# ps, on extracted wires before the reroute
 
 # ROUTING
 set route_signal_layers {M2 M7}

@@ -1,6 +1,7 @@
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 source flow/scripts/scan_hold.tcl
+source flow/scripts/clock_balance.tcl
 set_thread_count $thread_count
 read_libraries {ss ff}
 read_db $build_dir/14_detail_route.odb
@@ -13,17 +14,23 @@ set block [ord::get_db_block]
 
 # Masters, places and pins of every instance and the pins of every net, to
 # find what a round of repair has touched.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+
+proc inst_place {inst} {
+    lassign [$inst getLocation] x y
+    list [[$inst getMaster] getName] $x $y [$inst getOrient]
+}
+
 proc placement_snapshot {} {
     set snapshot {}
     foreach inst [[ord::get_db_block] getInsts] {
-        lassign [$inst getLocation] x y
-        dict set snapshot inst [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        dict set snapshot inst [$inst getName] [inst_place $inst]
     }
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
-        dict set snapshot net [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
+        dict set snapshot net [$net getName] [net_pins $net]
     }
     return $snapshot
 }
@@ -33,18 +40,13 @@ proc touched_nets {snapshot} {
     set touched {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set pins [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-        }]]
-        if {![dict exists $snapshot net [$net getName]] || [dict get $snapshot net [$net getName]] ne $pins} {
+        if {![dict exists $snapshot net [$net getName]] || [dict get $snapshot net [$net getName]] ne [net_pins $net]} {
             lappend touched $net
             continue
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lassign [$inst getLocation] x y
-            set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-            if {![dict exists $snapshot inst [$inst getName]] || [dict get $snapshot inst [$inst getName]] ne $now} {
+            if {![dict exists $snapshot inst [$inst getName]] || [dict get $snapshot inst [$inst getName]] ne [inst_place $inst]} {
                 lappend touched $net
                 break
             }
@@ -77,10 +79,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set snapshot [placement_snapshot]
     set instances [llength [$block getInsts]]
     global_route -start_incremental
+
+    # CLOCK BALANCE
+    # One balance pass on the extracted wires (flow/scripts/clock_balance.tcl).
+    # The tree stage balanced on placement estimates, and in run r01 the
+    # routed block's clock pins then spread over 98 ps at SS against 88 on
+    # those estimates, with different branches moving by 2 to 24 ps.
+    set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
+    puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
+        $clock_balance_groups $cts_pad_delay_ps $balance_report]"
+    close $balance_report
+    puts [read [open $build_dir/reports/eco_balance_$round.txt]]
+
+    # Slew and load with a margin, since the router changes the wires that
+    # this repair judges: run r01 left 4 to 19 pins up to 0.35 ns at sign-off
+    # after a repair without one.
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_functional_hold
     repair_scan_hold eco_hold_$round
     detailed_placement

@@ -10,16 +10,18 @@ check_antennas -report_file $build_dir/reports/antenna.rpt
 
 # NET NAMES
 # A net that shares its name with an instance loses its parasitics when the
-# SPEF is read back. The macro row clock nets of the tree stage were named so
-# (run b10: 15 nets with no or partial parasitics at sign-off), and get a
-# suffix here, which changes no wire.
+# SPEF is read back (run b10: 15 macro row clock nets with no or partial
+# parasitics at sign-off). The tree stage now names every net apart from its
+# buffer, and the stage stops if any name is still shared.
 set block [ord::get_db_block]
+set shared {}
 foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] ne "NULL"} {
-        $net rename ${name}_net
-        puts "net $name renamed ${name}_net"
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        lappend shared [$net getName]
     }
+}
+if {[llength $shared]} {
+    error "[llength $shared] nets share their names with instances: [lrange $shared 0 9]"
 }
 
 # FILL

@@ -1,0 +1,397 @@
+# CLOCK TREE WALKS AND BALANCE
+# Procedures shared by the tree stage (on placement estimates) and the ECO
+# stage (on extracted wires). Sourced after flow/backend.tcl.
+
+proc clock_pin_arrival {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# The clock input of a tree cell: CLK on a clock gate, A on a buffer.
+proc clock_input {inst} {
+    expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}
+}
+
+proc is_tree_cell {inst} {
+    regexp {^(BUF|ICG)} [[$inst getMaster] getName]
+}
+
+# A pad is a buffer that only adds delay: the tree builder's delaybuf_* and
+# the clock_pad_* of this balance.
+proc is_pad_buffer {inst} {
+    expr {$inst ne "NULL" && ([string match delaybuf_* [$inst getName]] || [string match clock_pad_* [$inst getName]])}
+}
+
+proc is_clock_sink {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+    }
+    expr {[string match SDFH* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"}
+}
+
+# Nets below a net, through buffers and, unless gates is 0, clock gates; the
+# net first.
+proc clock_nets_below {net {gates 1}} {
+    set nets [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] || $iterm ne [clock_input $inst]} continue
+            if {!$gates && [string match ICG* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Register clock pins at or below a net (macro clock pins too, with macros).
+proc register_pins {net {macros 0}} {
+    set pins {}
+    foreach net [clock_nets_below $net] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_clock_sink $iterm]} continue
+            if {!$macros && [[[$iterm getInst] getMaster] isBlock]} continue
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+# The mean of a list of numbers.
+proc mean {values} {
+    expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}
+}
+
+# The average location of instances or iterms, in database units.
+proc centroid {objects} {
+    set xs {}
+    set ys {}
+    foreach object $objects {
+        if {[string match *dbITerm* $object]} {
+            lassign [$object getAvgXY] found x y
+        } else {
+            lassign [$object getLocation] x y
+        }
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {int([mean $xs])}] [expr {int([mean $ys])}]
+}
+
+# LEAF SPLIT
+# A leaf buffer whose register pins spread wider than span_um (half
+# perimeter of their box) is cloned: a copy on the same input drives the half
+# of the pins on one side of the median along the box's longer side, and the
+# original keeps the other half, each moved to its half's centre. The pins keep
+# their depth in the tree. Run r01 had clock-pin slews up to 115 ps at TT on
+# leaves spread over 34 x 49 um.
+proc split_wide_leaves {root_net span_um report} {
+    global block
+    if {![info exists ::clock_split_count]} {
+        set ::clock_split_count 0
+    }
+    set dbu [$block getDefUnits]
+    set split 0
+    set pending [clock_nets_below $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+                set leaf 0
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+        }
+        if {!$leaf || [llength $sinks] < 2} continue
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {($width + $height) / double($dbu) <= $span_um} continue
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
+        set kept [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 0}]
+        set moved [lmap sink [lrange $sinks $half end] {lindex $sink 0}]
+
+        set name [$driver getName]
+        set number [incr ::clock_split_count]
+        set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$number]
+        set clone_net [odb::dbNet_create $block clock_split_net_$number]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$driver findITerm A] getNet]
+        [$clone findITerm Y] connect $clone_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation {*}[centroid $moved]
+        $clone setPlacementStatus PLACED
+        $driver setLocation {*}[centroid $kept]
+        puts $report [format "split %-44s %3d pins over %5.1f x %5.1f um" $name [llength $sinks] \
+            [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+        incr split
+        # Either half may still be too wide.
+        lappend pending $net $clone_net
+    }
+    return $split
+}
+
+# BALANCE
+# Judged arrival of a sink: macros are clocked macro_lead_ps ahead of their
+# flops on purpose, so a macro pin counts that much later.
+proc judged_arrival {iterm} {
+    set arrival [clock_pin_arrival $iterm]
+    if {$arrival eq ""} {
+        return ""
+    }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set arrival [expr {$arrival + $::macro_lead_ps}]
+    }
+    return $arrival
+}
+
+proc remove_pad {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# Pads inserted ahead of a tree cell's clock input, beside the cell.
+proc insert_pads {inst count} {
+    global block cts_buffer
+    # Numbers go on from the highest pad in the database.
+    if {![info exists ::clock_pad_count]} {
+        set ::clock_pad_count 0
+        foreach other [$block getInsts] {
+            if {[regexp {^clock_pad_([0-9]+)$} [$other getName] -> number] && $number > $::clock_pad_count} {
+                set ::clock_pad_count $number
+            }
+        }
+    }
+    set master [[ord::get_db] findMaster $cts_buffer]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+        set input [clock_input $inst]
+        set upstream [$input getNet]
+        set number [incr ::clock_pad_count]
+        set pad [odb::dbInst_create $block $master clock_pad_$number]
+        set net [odb::dbNet_create $block clock_pad_net_$number]
+        $net setSigType CLOCK
+        [$pad findITerm A] connect $upstream
+        [$pad findITerm Y] connect $net
+        $input disconnect
+        $input connect $net
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        set inst $pad
+    }
+}
+
+# One pass over the tree below root_net with the parasitics loaded now.
+# groups is a list of scope patterns (on instance names) and bands, judged in
+# turn. In each, every sink in scope is judged against the median M of them,
+# within band_ps either side, and only subtrees whose sinks are all in scope
+# are changed:
+# - a chain of pads with a sink past M + band, or whose sinks are late by
+#   three quarters of a pad on average, loses pads, as many as fit without
+#   pulling its earliest sink below M - band;
+# - a subtree with a sink before M - band, or early by three quarters of a pad
+#   on average, gets pads ahead of its top cell, as many as fit without pushing
+#   its latest sink past M + band, tried from the top so that one pad serves a
+#   whole early branch.
+# A branch a little off the median is left, since one pad would only move it
+# to the other side.
+# Each change moves the arrivals that the next decisions see by pad_ps a pad,
+# so a later group works on the tree as the earlier ones leave it. Returns the
+# number of pads inserted and removed.
+proc balance_pass {root_net groups pad_ps report} {
+    set nets [clock_nets_below $root_net]
+    set children {}
+    set own {}
+    foreach net $nets {
+        set kids {}
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_clock_sink $iterm]} {
+                lappend sinks $iterm
+            } elseif {[is_tree_cell $inst] && $iterm eq [clock_input $inst]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend kids [$output getNet]
+                    }
+                }
+            }
+        }
+        dict set children $net $kids
+        dict set own $net $sinks
+    }
+    # Sinks below each net, summed bottom-up (the nets come top-down).
+    set below {}
+    foreach net [lreverse $nets] {
+        set sinks [dict get $own $net]
+        foreach kid [dict get $children $net] {
+            lappend sinks {*}[dict get $below $kid]
+        }
+        dict set below $net $sinks
+    }
+    set arrival {}
+    foreach iterm [dict get $below $root_net] {
+        set value [judged_arrival $iterm]
+        if {$value ne ""} {
+            dict set arrival $iterm $value
+        }
+    }
+
+    set removals {}
+    set insertions {}
+    set blocked {}
+    foreach {scope band_ps} $groups {
+        # The arrivals of a net's sinks, or nothing when one is out of scope.
+        set in_scope {}
+        foreach net $nets {
+            set values {}
+            foreach iterm [dict get $below $net] {
+                if {![string match $scope [[$iterm getInst] getName]]} {
+                    set values {}
+                    break
+                }
+                if {[dict exists $arrival $iterm]} {
+                    lappend values [dict get $arrival $iterm]
+                }
+            }
+            dict set in_scope $net [llength $values]
+        }
+        set all {}
+        dict for {iterm value} $arrival {
+            if {[string match $scope [[$iterm getInst] getName]]} {
+                lappend all $value
+            }
+        }
+        set all [lsort -real $all]
+        set median [lindex $all [expr {[llength $all] / 2}]]
+        set low [expr {$median - $band_ps}]
+        set high [expr {$median + $band_ps}]
+        puts $report [format "  %s: sinks %d  min %.1f  median %.1f  max %.1f ps  band %.1f to %.1f ps" \
+            $scope [llength $all] [lindex $all 0] $median [lindex $all end] $low $high]
+
+        # Late pad chains, each found from its last pad (whose net feeds no lone
+        # pad) up through nets that join one pad to the next.
+        foreach net $nets {
+            set driver [driver_of $net]
+            if {![is_pad_buffer $driver] || $driver in $removals || ![dict get $in_scope $net]} continue
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    lappend loads [$iterm getInst]
+                }
+            }
+            if {[llength $loads] == 1 && [is_pad_buffer [lindex $loads 0]]} continue
+            set chain [list $driver]
+            while 1 {
+                set up_net [[[lindex $chain end] findITerm A] getNet]
+                set upstream [driver_of $up_net]
+                if {![is_pad_buffer $upstream] || [llength [$up_net getITerms]] != 2} break
+                lappend chain $upstream
+            }
+            set values [lmap iterm [dict get $below $net] {
+                expr {[dict exists $arrival $iterm] ? [dict get $arrival $iterm] : [continue]}
+            }]
+            set first [tcl::mathfunc::min {*}$values]
+            set last [tcl::mathfunc::max {*}$values]
+            set average [mean $values]
+            set needed [expr {max(int(ceil(($last - $high) / $pad_ps)), int(floor(($average - $median) / $pad_ps + 0.25)))}]
+            set count [expr {min([llength $chain], int(floor(($first - $low) / $pad_ps)), $needed)}]
+            if {$count < 1} continue
+            puts $report [format "  %d of %d pads removed at %-30s %5d sinks %7.1f to %7.1f ps, mean %.1f" \
+                $count [llength $chain] [$driver getName] [llength $values] $first $last $average]
+            lappend removals {*}[lrange $chain 0 [expr {$count - 1}]]
+            foreach iterm [dict get $below $net] {
+                if {[dict exists $arrival $iterm]} {
+                    dict set arrival $iterm [expr {[dict get $arrival $iterm] - $count * $pad_ps}]
+                }
+            }
+            # The nets above the chain get no pads.
+            set up_net [[[lindex $chain end] findITerm A] getNet]
+            while {$up_net ne "NULL" && ![dict exists $blocked $up_net]} {
+                dict set blocked $up_net 1
+                set upstream [driver_of $up_net]
+                if {$upstream eq "NULL" || ![is_tree_cell $upstream]} break
+                set up_net [[clock_input $upstream] getNet]
+            }
+        }
+
+        # Early subtrees, top-down.
+        set pending [dict get $children $root_net]
+        while {[llength $pending]} {
+            set pending [lassign $pending net]
+            set driver [driver_of $net]
+            if {[dict get $in_scope $net] && ![dict exists $blocked $net] && $driver ne "NULL" && [is_tree_cell $driver]
+                    && $driver ni $removals} {
+                set values [lmap iterm [dict get $below $net] {
+                    expr {[dict exists $arrival $iterm] ? [dict get $arrival $iterm] : [continue]}
+                }]
+                set first [tcl::mathfunc::min {*}$values]
+                set last [tcl::mathfunc::max {*}$values]
+                set average [mean $values]
+                set needed [expr {max(int(ceil(($low - $first) / $pad_ps)), int(floor(($median - $average) / $pad_ps + 0.25)))}]
+                set count [expr {min(int(floor(($high - $last) / $pad_ps)), $needed)}]
+                if {$count >= 1} {
+                    dict incr insertions $driver $count
+                    puts $report [format "  %d pads ahead of %-40s %5d sinks %7.1f to %7.1f ps, mean %.1f" \
+                        $count [$driver getName] [llength $values] $first $last $average]
+                    foreach iterm [dict get $below $net] {
+                        if {[dict exists $arrival $iterm]} {
+                            dict set arrival $iterm [expr {[dict get $arrival $iterm] + $count * $pad_ps}]
+                        }
+                    }
+                    continue
+                }
+            }
+            lappend pending {*}[dict get $children $net]
+        }
+    }
+
+    set changes [llength $removals]
+    foreach pad $removals {
+        remove_pad $pad
+    }
+    dict for {driver count} $insertions {
+        insert_pads $driver $count
+        incr changes $count
+    }
+    return $changes
+}
