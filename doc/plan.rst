@@ -251,18 +251,29 @@ which also open while the core is in reset. Both branches of the tree are
 balanced to 80 ps of skew at every corner. With no descriptors and static
 tables only the free-running branch toggles, which sets the idle power.
 
-The tree as built has three parts of its own besides the stock tree.
+The tree as built has these parts of its own besides the stock tree.
 
 - The window's decision flops (the 355 E3 and E4 registers on the root gate's
   net) hang on one net, ``window_clock``, behind one buffer at their centre,
   so the loop's launch and capture flops share their clock path down to it.
   The clock gate of the forwarded set stays on the root gate's net, since
   moving it too made the tree builder pad every other branch by 100 ps.
-- The window macros take their clock from eight buffers, one for each side
-  of a channel (the two macros facing it, four pins of 25 fF), fed by one
-  buffer at the centre of the row.
+- The window macros take their clock from one buffer each (a macro clock pin
+  loads 25 fF), under eight buffers, one for each side of a channel, fed by
+  one buffer at the centre of the row.
 - The south row has one buffer for each macro, fed by one buffer at the
   centre of the row.
+- A leaf whose register pins spread over more than 35 um (half perimeter) is
+  split: a copy of its buffer on the same input takes half the pins, so the
+  pins keep their depth in the tree and the leaf wire its slew.
+- The tree is balanced by pads (one clock buffer each, 24 ps at SS) against
+  the median arrival of its clock pins: the whole block within 20 ps either
+  side, and the window (every ``u_window`` clock pin, macros with their lead)
+  within 10. A branch with pins outside the band, or early or late by three
+  quarters of a pad on average, gets pads ahead of its top cell or loses pads
+  from a chain above it, as far as its other pins stay in the band. The tree
+  stage does this on placement estimates, and the ECO stage once more in each
+  round on the extracted wires.
 
 Each row's centre buffer is fed from the net of the tree that clocks its
 macros closest to 20 ps ahead of their flops, and no macro buffer hangs on a

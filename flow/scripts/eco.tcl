@@ -85,6 +85,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The tree stage balanced on placement estimates, and in run r01 the
     # routed block's clock pins then spread over 98 ps at SS against 88 on
     # those estimates, with different branches moving by 2 to 24 ps.
+    # Pads are taken out only in the first round: once the router has run in
+    # this session, a deleted instance made the next global route stop with a
+    # segmentation fault in pin access (a test on run r01's routed database).
+    # From the second round on no buffer counts as a pad that may go, so the
+    # balance only inserts.
+    if {$round > 1} {
+        proc is_pad_buffer {inst} {
+            return 0
+        }
+    }
     set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
     puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
         $clock_balance_groups $cts_pad_delay_ps $balance_report]"

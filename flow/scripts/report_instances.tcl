@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set kinds {
     fill       {FILLER* DECAP*}
     tap        {TAP_* PHY_EDGE_ROW*}
-    clock      {clkbuf* clkload* delaybuf* window_clock_root window_macro_clock* south_macro_clock*}
+    clock      {clkbuf* clkload* delaybuf* clock_pad_* clock_split_* window_clock_root window_macro_clock* south_macro_clock*}
     scan_delay {scan_hold_* route_hold_* eco_hold_*}
     hold_delay {hold*}
     repair     {place* input* output* wire* load_slew* rebuffer* split* clone*}
