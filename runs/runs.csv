@@ -37,3 +37,10 @@ window-subtree-with-forward-gate,b10a,uncommitted,11_cts,,,,,,
 window-subtree-flops-only,b10b,uncommitted,11_cts,,,,,,
 macro-channel-buffers,b10c,uncommitted,11_cts,,,,,,
 eco-touched-nets-reroute,b10e,56747e7,15_eco,,,,,2288295,
+tree-balance-by-pads-trial,b11a,uncommitted,11_cts,,,,,,
+eco-balance-on-r01-trial,b11b,8f568f0,15_eco,-10.2,,-6.3,,,
+eco-balance-on-r01-signoff,b12,032ba72,6_final_signoff,2.6,,1.2,,0,
+balanced-tree-run,r02,8f568f0,12_repair,-13.0,-59.7,9.0,,,16233
+balanced-tree-run,r02,8f568f0,13_global_route,5.5,0.0,9.3,,,
+balanced-tree-run,r02,8f568f0,14_detail_route,,,,,0,
+balanced-tree-run,r02,032ba72,15_eco,-106.5,,1.1,,,

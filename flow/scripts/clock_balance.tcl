@@ -219,6 +219,15 @@ proc insert_pads {inst count} {
     }
 }
 
+# The arrivals of the given sinks that have one, their earliest, latest and
+# mean.
+proc spread {iterms arrival} {
+    set values [lmap iterm $iterms {
+        expr {[dict exists $arrival $iterm] ? [dict get $arrival $iterm] : [continue]}
+    }]
+    list $values [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]
+}
+
 # One pass over the tree below root_net with the parasitics loaded now.
 # groups is a list of scope patterns (on instance names) and bands, judged in
 # turn. In each, every sink in scope is judged against the median M of them,
@@ -327,12 +336,7 @@ proc balance_pass {root_net groups pad_ps report} {
                 if {![is_pad_buffer $upstream] || [llength [$up_net getITerms]] != 2} break
                 lappend chain $upstream
             }
-            set values [lmap iterm [dict get $below $net] {
-                expr {[dict exists $arrival $iterm] ? [dict get $arrival $iterm] : [continue]}
-            }]
-            set first [tcl::mathfunc::min {*}$values]
-            set last [tcl::mathfunc::max {*}$values]
-            set average [mean $values]
+            lassign [spread [dict get $below $net] $arrival] values first last average
             set needed [expr {max(int(ceil(($last - $high) / $pad_ps)), int(floor(($average - $median) / $pad_ps + 0.25)))}]
             set count [expr {min([llength $chain], int(floor(($first - $low) / $pad_ps)), $needed)}]
             if {$count < 1} continue
@@ -361,12 +365,7 @@ proc balance_pass {root_net groups pad_ps report} {
             set driver [driver_of $net]
             if {[dict get $in_scope $net] && ![dict exists $blocked $net] && $driver ne "NULL" && [is_tree_cell $driver]
                     && $driver ni $removals} {
-                set values [lmap iterm [dict get $below $net] {
-                    expr {[dict exists $arrival $iterm] ? [dict get $arrival $iterm] : [continue]}
-                }]
-                set first [tcl::mathfunc::min {*}$values]
-                set last [tcl::mathfunc::max {*}$values]
-                set average [mean $values]
+                lassign [spread [dict get $below $net] $arrival] values first last average
                 set needed [expr {max(int(ceil(($low - $first) / $pad_ps)), int(floor(($median - $average) / $pad_ps + 0.25)))}]
                 set count [expr {min(int(floor(($high - $last) / $pad_ps)), $needed)}]
                 if {$count >= 1} {

@@ -144,8 +144,7 @@ proc build_macro_row {name pin_groups candidates flops report} {
     detailed_placement
 
     set pins [concat {*}[dict values $pin_groups]]
-    set best_net ""
-    set best_error ""
+    set feeds {}
     foreach net $candidates {
         [$root findITerm A] disconnect
         [$root findITerm A] connect $net
@@ -154,16 +153,33 @@ proc build_macro_row {name pin_groups candidates flops report} {
         set median [lindex $flop_arrivals [expr {[llength $flop_arrivals] / 2}]]
         set arrivals [lsort -real [lmap iterm $pins {clock_pin_arrival $iterm}]]
         set arrival [expr {([lindex $arrivals 0] + [lindex $arrivals end]) / 2}]
-        set error [expr {abs($arrival - ($median - $::macro_lead_ps))}]
+        lappend feeds [list $net $arrival [expr {$median - $::macro_lead_ps}]]
         puts $report [format "%s feed %-36s macros %7.1f to %7.1f ps, flops median %7.1f ps" $name [$net getName] \
             [lindex $arrivals 0] [lindex $arrivals end] $median]
-        if {$best_error eq "" || $error < $best_error} {
-            set best_net $net
-            set best_error $error
+    }
+    # The latest feed that clocks the macros no later than their target, else
+    # the earliest; whole pads ahead of the root make up what they can of the
+    # rest, so the macros are never later than the target. Run r02 took the
+    # feed nearest the target, 9 ps late, and the window loop's read paths
+    # lost their planned lead (-13 ps after the repair that follows the tree).
+    set best ""
+    foreach feed $feeds {
+        lassign $feed net arrival target
+        if {$arrival <= $target && ($best eq "" || $arrival > [lindex $best 1])} {
+            set best $feed
         }
     }
+    if {$best eq ""} {
+        set best [lindex [lsort -real -index 1 $feeds] 0]
+    }
+    lassign $best best_net arrival target
     [$root findITerm A] disconnect
     [$root findITerm A] connect $best_net
+    set pads [expr {max(0, int(floor(($target - $arrival) / $::cts_pad_delay_ps)))}]
+    if {$pads} {
+        insert_pads $root $pads
+    }
+    puts $report [format "%s: %d pads ahead of the root, macros %.1f ps before them, target %.1f ps" $name $pads $arrival $target]
     puts $report "$name chosen feed [$best_net getName]"
 }
 

@@ -1,0 +1,83 @@
+Run r02: the balanced tree, from the tree stage on
+==================================================
+
+Run r02 is ``make signoff`` at commit 8f568f0 in a copy of run r01's build
+folder, at 8 threads. Make redid the scan stitching (flow/backend.tcl had
+changed; its database came out byte for byte equal to r01's), the tree stage,
+the repair, global and detailed routing. It was stopped as the ECO stage
+began, the checkout moved to commit 032ba72 (whose tree, repair and routing
+inputs equal 8f568f0's, so make kept those stages), and make went on with
+the ECO stage, which was in its second round when the session ended. Nothing
+of this run is signed off.
+
+Tree stage
+----------
+
+Flow/scripts/cts.tcl with flow/scripts/clock_balance.tcl, on placement
+estimates at SS (reports/clock_balance.txt, macro_rows.txt):
+
+- 61 leaves split by span (35 um half perimeter), none of ``pclk``.
+- Four balance passes, then one with the macros on their rows: 49 pads in,
+  19 of the tree builder's pads out. The tree builder made 2,258 buffers, as
+  in r01; the pads, the 61 leaf copies and the 16 macro buffers come on top.
+
+=====================  ===============  ================
+reading                whole block, ps  window, ps
+=====================  ===============  ================
+before the balance     471.6 to 617.3   504.1 to 543.9
+after four passes      502.0 to 544.0   512.2 to 544.0
+with the macro rows    502.0 to 560.6   512.3 to 560.6
+=====================  ===============  ================
+
+Macro pins count with their 20 ps lead. The window's macros came out the
+latest of its pins: their row's feed is chosen against the median of the
+decision flops alone (about 541 ps), while the seen-bit flops sit near 513,
+and the only pad above the macros also clocks the decision flops. The window
+therefore still spreads over 48 ps on the estimates, against its 30.
+
+Repair after the tree
+---------------------
+
+The setup repair began at -178.1 ps (r01: -129.3) over 1,954 endpoints (r01:
+1,848). 1,649 of the paths over 0.1 ps start at ``u_regs.counter_index``,
+whose clock gate hangs on the free-running branch behind twelve pads (536 ps
+at the flop), and end in the counters, whose gated branches the balance left
+near the band's lower edge. The repair ran 126 minutes and more without
+finishing (r01: under 9 minutes for the whole stage). A copy of the stage
+with ``-verbose`` took about 4 seconds an iteration (40 iterations in 2.6
+minutes), where r01's took about a quarter of a second, while a full timing
+update took the same 28 to 30 seconds on both databases. Each move on the
+shared start of the ``counter_index`` paths updates a cone of over 1,600
+endpoints, which we take to be the cause; this was not measured.
+
+The repair ended at -13.0 ps (r01: +0.5), on ``u_window.e4_write_way[1]``:
+the window loop's read paths had lost the macros' lead (above).
+
+Routing
+-------
+
+==================  ======================================================
+stage               reading
+==================  ======================================================
+global route        setup -87.8 / hold -12.0 ps, after repair +5.5 / +9.3
+detailed route      no router marker, 21 minutes
+ECO round 1         setup -5.8 / hold -0.5 ps before repair on the stage's
+                    own extraction; clock pins 484.2 to 554.4 ps (70.2),
+                    window 489.5 to 547.5 ps (58.0); 23 pads in, 7 out
+ECO round 2         setup -106.5 / hold +1.1 ps before repair; clock pins
+                    472.7 to 545.2 ps, window 493.7 to 545.2 ps
+==================  ======================================================
+
+Round 1 of the ECO stage made the setup reading 100 ps worse. Its balance
+took a pad out above 841 sinks and six others; which paths lost 100 ps was
+not read before the session ended, so the balance on extracted wires is not
+known to be safe on this tree, although it served on r01's (trial b12).
+
+What changed in the flow after this run
+---------------------------------------
+
+The macro rows' feed is now the latest candidate that clocks the macros no
+later than their target, with whole pads ahead of the row's root for the rest
+(flow/scripts/cts.tcl). A tree stage of that version on r01's scan-chained
+database chose the window row's feed 12 ps early of its target (r02: 9 ps
+late). It has not been routed.

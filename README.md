@@ -39,6 +39,24 @@ cells synthesized), 2,386 clock tree cells, 743 delay cells on scan links, 807
 hold delay cells, 3,443 repair buffers, 5,140 taps and end caps and 23 macros,
 with 370,004 fillers apart.
 
+Work since r01 (runs/b11.rst, b12.rst, r02.rst) is not yet in a release
+figure:
+
+- The tree is balanced by pads against the median arrival, on placement
+  estimates in the tree stage and again on extracted wires in each ECO round
+  (commits 8f568f0 and 032ba72). Trial b12 ran the ECO stage of 032ba72 on
+  r01's routed database and signed it off by hand: setup and hold met at
+  every corner (+2.6 ps at SS), clock skew 53.1 / 42.1 / 41.2 ps, window
+  subtree 27.6 / 27.7 / 32.6 ps (FF over 30), slew over the limit at 0 / 2 /
+  13 pins (counter clock gates' SE pins, up to 0.333 ns at FF), idle ratio
+  14.86%, clock-pin slew unchanged (111.6 ps at 66 pins). Its tree and its
+  stages up to routing are r01's, so it is a trial, not a release.
+- The tree stage also splits wide leaves and gives each window macro its own
+  buffer, the fixes for clock-pin slew. Run r02, `make signoff` of those
+  commits in a copy of r01's build folder, passed routing (no marker) and was
+  in its ECO stage when the session ended, so none of its figures is signed
+  off. Its repair after the tree took 160 minutes (r01: 9).
+
 | Target | Limit | Measured, run r01 (commit 74bfb93) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
@@ -103,8 +121,9 @@ chain reorder and repair, global route with repair, detailed route, the ECO
 rounds on extracted wires, fill), runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
-formal-counters-bad`) and the instance report. It takes about three hours
-on 8 threads.
+formal-counters-bad`) and the instance report. Run r01 took about three
+hours on 8 threads; with the balanced tree the repair after the tree alone
+took 160 minutes (run r02).
 
 `make views` writes the hand-off views from the final database, and `make
 views-compare` reads them back and writes the comparison of run v01.
@@ -137,25 +156,44 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
 
 ## Open items
 
-- Setup misses by 8.0 ps at SS at 72 endpoints (-198.7 ps in all). The five
-  worst paths that the report lists start at `u_regs.counter_read`, on the
-  free-running branch behind 14 delay buffers that the tree builder added, and
-  end in the counters' high parts behind two clock gates, 104 ps earlier
-  (runs/r01_paths.txt holds the worst setup and hold paths).
-- 64 clock pins exceed 60 ps of slew at TT (114.8 ps at worst). One leaf of
-  the class register's gated tree drives 6 flops spread over 35 x 49 um.
-- 4 to 19 pins are up to 30 ps over the 0.32 ns slew limit, in the balancer,
-  the merge and on the counters' clock-gate SE pins, left by the ECO rounds.
-- Clock skew is 98.0 ps at SS (TT and FF pass), between counter flops on
-  different gated branches. The window subtree reads 47.9 ps at SS against 30,
-  its earliest pin a seen-bit flop on its group's gate. The skew script times
-  the shift mode with `scan_en` left free, because OpenSTA passes no rising
-  edge through a clock gate whose SE is held high. The tree is the same in
-  both modes and only the gates' enables differ, so these arrivals are the
-  shift mode's.
-- The idle power ratio reads 15.07% against 15% (estimate). Removing about
-  6,000 scan delay cells, which toggle with the data under load, lowered the
-  load figure more than the idle one.
+Each miss of r01, with the attempts made on it so far:
+
+- Setup misses by 8.0 ps at SS at 72 endpoints (-198.7 ps in all), all from
+  `u_regs.counter_read`, on the free-running branch behind 14 pads, into the
+  counters' high parts clocked 104 ps earlier (runs/r01_paths.txt). Attempts:
+  ECO repair rounds on extracted wires (r01: -37.6 to -8.0 ps); the ECO
+  balance with a 10 ps setup margin (trial b12: met, +2.6 ps); the balanced
+  tree from the tree stage on (r02, unfinished).
+- 64 clock pins exceed 60 ps of slew at TT (114.8 ps at worst): the sixteen
+  window macros (four 25 fF clock pins on one buffer) and seven flop leaves
+  spread over up to 43 x 48 um (runs/b11.rst). Attempts: the macro rows'
+  own buffers (r01); a buffer per window macro and leaves split over 35 um
+  (r02, unfinished). b12 kept r01's tree and read 111.6 ps.
+- 4 to 19 pins are up to 30 ps over the 0.32 ns slew limit. Attempts: repair
+  on extracted wires (r01); with a 10% margin (b12: 0 / 2 / 13 pins, all on
+  the counter clock gates' SE pins of the `scan_en` net, up to 0.333 ns at
+  FF). Buffering that net ahead of the gates is not done.
+- Clock skew is 98.0 ps at SS (TT and FF pass) and the window subtree 47.9 ps
+  against 30. Attempts: the window subtree and macro rows (r01); the balance
+  on extracted wires (b12: 53.1 / 42.1 / 41.2 ps, window 27.6 / 27.7 / 32.6
+  ps, FF over); the balance from the tree stage on (r02, unfinished; on its
+  estimates the window's macros were the latest pins, since their feed was
+  chosen against the decision flops alone). The skew script times the shift
+  mode with `scan_en` left free, because OpenSTA passes no rising edge
+  through a clock gate whose SE is held high. The tree is the same in both
+  modes and only the gates' enables differ, so these arrivals are the shift
+  mode's.
+- The idle power ratio reads 15.07% against 15% (estimate). b12 read 14.86%,
+  but only because its pads on gated branches raised the workload figure;
+  idle power itself did not fall (0.7186 mW). The pad chains ahead of the
+  free-running registers are the lever, and no attempt has been made on them.
+- With the balanced tree, the repair after the tree took 160 minutes (r02)
+  against 9 (r01), with 1,649 of its failing paths through one high-fanout
+  start (`u_regs.counter_index`). The cause is a reading, not measured.
+- After the router has run in an OpenROAD session, deleting an instance made
+  the next global route stop with a segmentation fault (trial b11b). The ECO
+  stage therefore takes pads out only in its first round; the fault itself
+  was not traced.
 - The timing models' early clock to output follows the latest path, up to
   116 ps late, so hold at the chip's capturing flops is judged on the netlist
   and SPEF (doc/integration.rst).
