@@ -263,9 +263,10 @@ The tree as built has these parts of its own besides the stock tree.
   one buffer at the centre of the row.
 - The south row has one buffer for each macro, fed by one buffer at the
   centre of the row.
-- A leaf whose register pins spread over more than 35 um (half perimeter) is
-  split: a copy of its buffer on the same input takes half the pins, so the
-  pins keep their depth in the tree and the leaf wire its slew.
+- A leaf whose register pins spread over more than 40 um (half perimeter) is
+  split: a copy of its buffer on the same input takes half the pins (a dummy
+  load of the tree builder stays with the original), so the pins keep their
+  depth in the tree and the leaf wire its slew.
 - The tree is balanced by pads (one clock buffer each, 24 ps at SS) against
   the median arrival of its clock pins: the whole block within 20 ps either
   side, and the window (every ``u_window`` clock pin, macros with their lead)

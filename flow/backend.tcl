@@ -10,7 +10,7 @@ set cts_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_pad_delay_ps 24                   ;# one BUFx12 in a padding chain, at SS
-set cts_leaf_span 35                      ;# um, half perimeter of a leaf's register pins
+set cts_leaf_span 40                      ;# um, half perimeter of a leaf's register pins
 # Balance groups: a scope on instance names and the band either side of the
 # median that its clock pins are held to (flow/scripts/clock_balance.tcl).
 set clock_balance_groups {* 20 u_window.* 10}

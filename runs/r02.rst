@@ -81,3 +81,14 @@ later than their target, with whole pads ahead of the row's root for the rest
 (flow/scripts/cts.tcl). A tree stage of that version on r01's scan-chained
 database chose the window row's feed 12 ps early of its target (r02: 9 ps
 late). It has not been routed.
+
+Clock-pin slew on the detailed-route database, read with OpenSTA at TT on
+an extraction of our own (not sign-off): the window macros no longer appear
+(each has its own buffer), but 63 pins in eight leaves still exceed 60 ps,
+the worst ``u_vlan.e3_tap_class[10]`` at 132.9 ps (r01 at sign-off: 114.8
+ps at 64 pins). None of the eight leaves had been split: each also drove one
+of the tree builder's dummy loads (``clkload*``), which the split took for a
+cell that is not a register, so it left the leaf whole. The split now leaves
+dummy loads with the original buffer; on r01's tree it would then split 96
+leaves at a span of 40 um (185 at 35 um), against 61 in r02. That version has
+not been routed either.

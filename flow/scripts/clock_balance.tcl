@@ -97,13 +97,19 @@ proc centroid {objects} {
     list [expr {int([mean $xs])}] [expr {int([mean $ys])}]
 }
 
+# The tree builder's dummy loads (clkload*, inverters with no fanout).
+proc is_dummy_load {inst} {
+    string match clkload* [$inst getName]
+}
+
 # LEAF SPLIT
 # A leaf buffer whose register pins spread wider than span_um (half
 # perimeter of their box) is cloned: a copy on the same input drives the half
 # of the pins on one side of the median along the box's longer side, and the
 # original keeps the other half, each moved to its half's centre. The pins keep
-# their depth in the tree. Run r01 had clock-pin slews up to 115 ps at TT on
-# leaves spread over 34 x 49 um.
+# their depth in the tree, and a dummy load stays with the original. Run r01
+# had clock-pin slews up to 115 ps at TT on leaves spread over 34 x 49 um; in
+# run r02 the worst of them was left whole, since it also held a dummy load.
 proc split_wide_leaves {root_net span_um report} {
     global block
     if {![info exists ::clock_split_count]} {
@@ -119,7 +125,7 @@ proc split_wide_leaves {root_net span_um report} {
         set sinks {}
         set leaf 1
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal] || [is_dummy_load [$iterm getInst]]} continue
             if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
                 set leaf 0
                 break

@@ -55,7 +55,9 @@ figure:
   buffer, the fixes for clock-pin slew. Run r02, `make signoff` of those
   commits in a copy of r01's build folder, passed routing (no marker) and was
   in its ECO stage when the session ended, so none of its figures is signed
-  off. Its repair after the tree took 160 minutes (r01: 9).
+  off. Its repair after the tree took 160 minutes (r01: 9), its window loop
+  lost the macros' lead, and its leaf split missed the leaves that hold a
+  dummy load; HEAD's tree stage mends the last two and has not been routed.
 
 | Target | Limit | Measured, run r01 (commit 74bfb93) | Source |
 |---|---|---|---|
@@ -168,7 +170,11 @@ Each miss of r01, with the attempts made on it so far:
   window macros (four 25 fF clock pins on one buffer) and seven flop leaves
   spread over up to 43 x 48 um (runs/b11.rst). Attempts: the macro rows'
   own buffers (r01); a buffer per window macro and leaves split over 35 um
-  (r02, unfinished). b12 kept r01's tree and read 111.6 ps.
+  (r02: on its routed wires, by our own extraction, the macros passed but
+  63 pins in eight leaves still read up to 132.9 ps at TT, since the split
+  skipped every leaf that held one of the tree builder's dummy loads). The
+  split now leaves those loads with the original buffer, at 40 um; that
+  version has not been routed. b12 kept r01's tree and read 111.6 ps.
 - 4 to 19 pins are up to 30 ps over the 0.32 ns slew limit. Attempts: repair
   on extracted wires (r01); with a 10% margin (b12: 0 / 2 / 13 pins, all on
   the counter clock gates' SE pins of the `scan_en` net, up to 0.333 ns at
