@@ -92,3 +92,13 @@ cell that is not a register, so it left the leaf whole. The split now leaves
 dummy loads with the original buffer; on r01's tree it would then split 96
 leaves at a span of 40 um (185 at 35 um), against 61 in r02. That version has
 not been routed either.
+
+The tree stage of commit 7beb021 (dummy loads kept, 40 um span, macro feeds
+no later than their target) ran without error on r01's scan-chained
+database: 96 leaves of ``clk`` and one of ``pclk`` split, 47 pads, the window
+row fed 8 ps ahead of its target. On its placement estimates the block spread
+over 503.4 to 555.7 ps and the window over 502.1 to 555.7 ps (macros counted
+with their lead): the window's latest pins already stood at 549.3 ps before
+the macro rows, and no pad above them could go without pulling other window
+pins below the band. The window's 30 ps is therefore not met on estimates
+by this version either.
