@@ -45,8 +45,9 @@ figure:
 - The tree is balanced by pads against the median arrival, on placement
   estimates in the tree stage and again on extracted wires in each ECO round
   (commits 8f568f0 and 032ba72). Trial b12 ran the ECO stage of 032ba72 on
-  r01's routed database and signed it off by hand: setup and hold met at
-  every corner (+2.6 ps at SS), clock skew 53.1 / 42.1 / 41.2 ps, window
+  r01's routed database, and `signoff run` on the result by hand. That said
+  SIGNOFF FAIL only because the slack row of `signoff/pending` had nothing
+  left under it: setup and hold met at every corner (+2.6 ps at SS), clock skew 53.1 / 42.1 / 41.2 ps, window
   subtree 27.6 / 27.7 / 32.6 ps (FF over 30), slew over the limit at 0 / 2 /
   13 pins (counter clock gates' SE pins, up to 0.333 ns at FF), idle ratio
   14.86%, clock-pin slew unchanged (111.6 ps at 66 pins). Its tree and its
@@ -58,6 +59,9 @@ figure:
   off. Its repair after the tree took 160 minutes (r01: 9), its window loop
   lost the macros' lead, and its leaf split missed the leaves that hold a
   dummy load; HEAD's tree stage mends the last two and has not been routed.
+- The tree and ECO stages of HEAD differ from those of commit 74bfb93, so
+  `make signoff` at HEAD rebuilds from the tree stage on and gives figures
+  that no run has recorded yet.
 
 | Target | Limit | Measured, run r01 (commit 74bfb93) | Source |
 |---|---|---|---|
