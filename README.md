@@ -53,12 +53,17 @@ figure:
   14.86%, clock-pin slew unchanged (111.6 ps at 66 pins). Its tree and its
   stages up to routing are r01's, so it is a trial, not a release.
 - The tree stage also splits wide leaves and gives each window macro its own
-  buffer, the fixes for clock-pin slew. Run r02, `make signoff` of those
-  commits in a copy of r01's build folder, passed routing (no marker) and was
-  in its ECO stage when the session ended, so none of its figures is signed
-  off. Its repair after the tree took 160 minutes (r01: 9), its window loop
-  lost the macros' lead, and its leaf split missed the leaves that hold a
-  dummy load; HEAD's tree stage mends the last two and has not been routed.
+  buffer, the fixes for clock-pin slew. Run r02 is `make signoff` with every
+  stage's inputs equal to commit 032ba72's (runs/r02.rst), built in a copy of
+  r01's build folder: SIGNOFF OPEN (24 passed; slack, clocks, electrical
+  open). Setup misses by 4.0 ps at one port budget (`in_valid` into the E0
+  clock gate), clock-pin slew reads 126.3 ps at 69 pins (the split skipped
+  every leaf with a dummy load), 34 to 46 counter clock-gate SE pins are up
+  to 0.390 ns, skew is 63.3 / 49.7 / 46.7 ps (met), the window 39.0 / 33.3 /
+  31.8 ps (missed) and the idle ratio 14.88% (met, with idle power up to
+  0.738 mW and the workload figure up more). Its repair after the tree took
+  160 minutes (r01: 9). HEAD's tree stage mends the skipped leaves and the
+  macros' late feed, and has not been routed.
 - The tree and ECO stages of HEAD differ from those of commit 74bfb93, so
   `make signoff` at HEAD rebuilds from the tree stage on and gives figures
   that no run has recorded yet.
@@ -169,33 +174,36 @@ Each miss of r01, with the attempts made on it so far:
   counters' high parts clocked 104 ps earlier (runs/r01_paths.txt). Attempts:
   ECO repair rounds on extracted wires (r01: -37.6 to -8.0 ps); the ECO
   balance with a 10 ps setup margin (trial b12: met, +2.6 ps); the balanced
-  tree from the tree stage on (r02, unfinished).
+  tree from the tree stage on (r02: -4.0 ps at one port budget, `in_valid`
+  into the E0 clock gate's enable; the counter paths met).
 - 64 clock pins exceed 60 ps of slew at TT (114.8 ps at worst): the sixteen
   window macros (four 25 fF clock pins on one buffer) and seven flop leaves
   spread over up to 43 x 48 um (runs/b11.rst). Attempts: the macro rows'
   own buffers (r01); a buffer per window macro and leaves split over 35 um
-  (r02: on its routed wires, by our own extraction, the macros passed but
-  63 pins in eight leaves still read up to 132.9 ps at TT, since the split
-  skipped every leaf that held one of the tree builder's dummy loads). The
+  (r02: the macros passed, but 69 pins still read up to 126.3 ps at TT at
+  sign-off, since the split skipped every leaf that held one of the tree
+  builder's dummy loads). The
   split now leaves those loads with the original buffer, at 40 um; that
   version has not been routed. b12 kept r01's tree and read 111.6 ps.
 - 4 to 19 pins are up to 30 ps over the 0.32 ns slew limit. Attempts: repair
   on extracted wires (r01); with a 10% margin (b12: 0 / 2 / 13 pins, all on
   the counter clock gates' SE pins of the `scan_en` net, up to 0.333 ns at
-  FF). Buffering that net ahead of the gates is not done.
+  FF; r02: 34 / 41 / 46 such pins, up to 0.390 ns). Buffering that net ahead
+  of the gates is not done.
 - Clock skew is 98.0 ps at SS (TT and FF pass) and the window subtree 47.9 ps
   against 30. Attempts: the window subtree and macro rows (r01); the balance
   on extracted wires (b12: 53.1 / 42.1 / 41.2 ps, window 27.6 / 27.7 / 32.6
-  ps, FF over); the balance from the tree stage on (r02, unfinished; on its
-  estimates the window's macros were the latest pins, since their feed was
-  chosen against the decision flops alone). The skew script times the shift
+  ps, FF over); the balance from the tree stage on (r02: 63.3 / 49.7 / 46.7
+  ps, window 39.0 / 33.3 / 31.8 ps; on its estimates the window's macros were
+  the latest pins, since their feed was chosen against the decision flops
+  alone). The skew script times the shift
   mode with `scan_en` left free, because OpenSTA passes no rising edge
   through a clock gate whose SE is held high. The tree is the same in both
   modes and only the gates' enables differ, so these arrivals are the shift
   mode's.
-- The idle power ratio reads 15.07% against 15% (estimate). b12 read 14.86%,
-  but only because its pads on gated branches raised the workload figure;
-  idle power itself did not fall (0.7186 mW). The pad chains ahead of the
+- The idle power ratio reads 15.07% against 15% (estimate). b12 read 14.86%
+  and r02 14.88%, but only because their pads on gated branches raised the
+  workload figure; idle power itself did not fall (0.7186 and 0.7383 mW). The pad chains ahead of the
   free-running registers are the lever, and no attempt has been made on them.
 - With the balanced tree, the repair after the tree took 160 minutes (r02)
   against 9 (r01), with 1,649 of its failing paths through one high-fanout
