@@ -249,9 +249,9 @@ proc spread {iterms arrival} {
 # A branch a little off the median is left, since one pad would only move it
 # to the other side.
 # Each change moves the arrivals that the next decisions see by pad_ps a pad,
-# so a later group works on the tree as the earlier ones leave it. Returns the
-# number of pads inserted and removed.
-proc balance_pass {root_net groups pad_ps report} {
+# so a later group works on the tree as the earlier ones leave it. With remove
+# 0 no pad is taken out. Returns the number of pads inserted and removed.
+proc balance_pass {root_net groups pad_ps report {remove 1}} {
     set nets [clock_nets_below $root_net]
     set children {}
     set own {}
@@ -325,7 +325,7 @@ proc balance_pass {root_net groups pad_ps report} {
 
         # Late pad chains, each found from its last pad (whose net feeds no lone
         # pad) up through nets that join one pad to the next.
-        foreach net $nets {
+        foreach net [expr {$remove ? $nets : {}}] {
             set driver [driver_of $net]
             if {![is_pad_buffer $driver] || $driver in $removals || ![dict get $in_scope $net]} continue
             set loads {}

@@ -88,16 +88,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Pads are taken out only in the first round: once the router has run in
     # this session, a deleted instance made the next global route stop with a
     # segmentation fault in pin access (a test on run r01's routed database).
-    # From the second round on no buffer counts as a pad that may go, so the
-    # balance only inserts.
-    if {$round > 1} {
-        proc is_pad_buffer {inst} {
-            return 0
-        }
-    }
+    # From the second round on the balance only inserts.
     set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
     puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
-        $clock_balance_groups $cts_pad_delay_ps $balance_report]"
+        $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
     close $balance_report
     puts [read [open $build_dir/reports/eco_balance_$round.txt]]
 
