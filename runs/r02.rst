@@ -123,7 +123,8 @@ What changed in the flow after this run
 
 The macro rows' feed is now the latest candidate that clocks the macros no
 later than their target, with whole pads ahead of the row's root for the rest
-(flow/scripts/cts.tcl). A tree stage of that version on r01's scan-chained
+(flow/scripts/cts.tcl). A tree stage of that version (trial b11d, before the
+dummy-load change of the split) on r01's scan-chained
 database chose the window row's feed 12 ps early of its target (r02: 9 ps
 late). It has not been routed.
 

@@ -46,3 +46,4 @@ balanced-tree-run,r02,8f568f0,14_detail_route,,,,,0,
 balanced-tree-run,r02,032ba72,15_eco,-106.5,,1.1,,,
 tree-stage-7beb021-trial,b11c,7beb021,11_cts,-361.1,,-509.9,,,
 balanced-tree-run,r02,032ba72,6_final_signoff,-4.0,-4.0,2.2,,0,
+tree-stage-macro-feed-trial,b11d,uncommitted,11_cts,,,,,,
