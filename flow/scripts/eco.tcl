@@ -2,6 +2,7 @@ source flow/scripts/tech.tcl
 source flow/backend.tcl
 source flow/scripts/scan_hold.tcl
 source flow/scripts/clock_balance.tcl
+source flow/scripts/eco_trim.tcl
 set_thread_count $thread_count
 read_libraries {ss ff}
 read_db $build_dir/14_detail_route.odb
@@ -92,14 +93,20 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
     puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
         $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
+    # Then the window's buffers are sized to its median (flow/scripts/eco_trim.tcl).
+    puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
     close $balance_report
     puts [read [open $build_dir/reports/eco_balance_$round.txt]]
 
     # Slew and load with a margin, since the router changes the wires that
     # this repair judges: run r01 left 4 to 19 pins up to 0.35 ns at sign-off
     # after a repair without one.
+    # The scan enable's last nets are then split by span (flow/scripts/eco_trim.tcl).
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    set split_report [open $build_dir/reports/eco_enable_split_$round.txt w]
+    puts $split_report "scan enable nets split: [split_enable_nets scan_en $split_report]"
+    close $split_report
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_functional_hold

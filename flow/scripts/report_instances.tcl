@@ -12,7 +12,7 @@ set kinds {
     clock      {clkbuf* clkload* delaybuf* clock_pad_* clock_split_* window_clock_root window_macro_clock* south_macro_clock*}
     scan_delay {scan_hold_* route_hold_* eco_hold_*}
     hold_delay {hold*}
-    repair     {place* input* output* wire* load_slew* rebuffer* split* clone*}
+    repair     {place* input* output* wire* load_slew* rebuffer* split* clone* enable_split_*}
 }
 set counts {}
 foreach inst [$block getInsts] {

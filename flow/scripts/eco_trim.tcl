@@ -1,0 +1,210 @@
+# ECO TRIMS
+# Two fine corrections that the ECO stage makes on extracted wires, in each
+# round (flow/scripts/eco.tcl). Sourced after flow/scripts/clock_balance.tcl,
+# whose tree walks they use.
+
+# CLOCK TREE TRIM
+# The balance moves whole subtrees by pads of about 24 ps at SS, which is more
+# than the window's band of 10 ps either side. On run r02's extracted wires the
+# window's clock pins spread over 39.0 ps at SS: its leaf buffers took their
+# inputs at 479 to 497 ps, and a BUFx12 took 30 ps to its pins with five
+# loads and 48 ps with twenty, so the decision flops' heavy leaves came last
+# (about 545 ps) and the seen-bit and older-entry leaves first (about 511).
+# The trim resizes the buffers of a scope's subtrees, top-down, one at a time,
+# each to the buffer of the list whose subtree's clock pins come nearest the
+# scope's median on average, as measured on the loaded parasitics after the
+# swap; a subtree already within the tolerance is left. A smaller buffer is
+# taken only while the slew at SS on its own net's pins stays at or under the
+# larger of trim_slew_ps and the slew it had. Leaves alone were not enough on
+# run r02's final database: each larger leaf buffer loaded the shared buffer
+# above, and the decision flops' leaves gained 10 ps each while the buffer
+# above lost as much (a test with leaves only: 39.0 to 36.7 ps). Top-down, the
+# shared buffer is sized first.
+set trim_masters {
+    BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+    BUFx24_ASAP7_75t_L
+}
+set trim_groups {u_window.* 3}            ;# scope on instance names, tolerance in ps
+set trim_slew_ps 50                       ;# ps at SS, pins of a downsized buffer's net
+
+proc clock_pin_slew {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin slew_max_rise]
+}
+
+# Mean judged arrival of the given clock pins, and the worst slew on a net's
+# own input pins.
+proc subtree_reading {sinks net} {
+    set slews {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![is_dummy_load [$iterm getInst]]} {
+            set slew [clock_pin_slew $iterm]
+            if {$slew ne ""} {
+                lappend slews $slew
+            }
+        }
+    }
+    list [mean [lmap iterm $sinks {judged_arrival $iterm}]] [tcl::mathfunc::max {*}$slews]
+}
+
+proc trim_tree {root_net groups report} {
+    global trim_masters trim_slew_ps
+    set db [ord::get_db]
+    set changed 0
+    foreach {scope tolerance} $groups {
+        set all {}
+        foreach iterm [register_pins $root_net 1] {
+            if {[string match $scope [[$iterm getInst] getName]]} {
+                set value [judged_arrival $iterm]
+                if {$value ne ""} {
+                    lappend all $value
+                }
+            }
+        }
+        set all [lsort -real $all]
+        set median [lindex $all [expr {[llength $all] / 2}]]
+        puts $report [format "  %s: %d pins %.1f to %.1f ps, median %.1f" \
+            $scope [llength $all] [lindex $all 0] [lindex $all end] $median]
+        foreach net [clock_nets_below $root_net] {
+            set driver [driver_of $net]
+            if {$driver eq "NULL"} continue
+            set original [[$driver getMaster] getName]
+            set position [lsearch -exact $trim_masters $original]
+            if {$position < 0} continue
+            set sinks [register_pins $net 1]
+            if {![llength $sinks]} continue
+            set inside 1
+            foreach iterm $sinks {
+                if {![string match $scope [[$iterm getInst] getName]] || [judged_arrival $iterm] eq ""} {
+                    set inside 0
+                    break
+                }
+            }
+            if {!$inside} continue
+            lassign [subtree_reading $sinks $net] before slew
+            if {abs($before - $median) <= $tolerance} continue
+            set best $original
+            set best_error [expr {abs($before - $median)}]
+            set best_mean $before
+            set slew_cap [expr {max($slew, $trim_slew_ps)}]
+            # A late subtree tries the larger buffers, an early one the smaller.
+            set candidates [expr {$before > $median ? [lrange $trim_masters [expr {$position + 1}] end]
+                                                    : [lreverse [lrange $trim_masters 0 [expr {$position - 1}]]]}]
+            foreach name $candidates {
+                $driver swapMaster [$db findMaster $name]
+                lassign [subtree_reading $sinks $net] after after_slew
+                if {$after_slew <= $slew_cap && abs($after - $median) < $best_error} {
+                    set best $name
+                    set best_error [expr {abs($after - $median)}]
+                    set best_mean $after
+                }
+            }
+            $driver swapMaster [$db findMaster $best]
+            if {$best ne $original} {
+                incr changed
+                puts $report [format "  %-44s %4d pins %-20s -> %-20s mean %6.1f -> %6.1f ps" \
+                    [$driver getName] [llength $sinks] $original $best $before $best_mean]
+            }
+        }
+    }
+    return $changed
+}
+
+# ENABLE NET SPLIT
+# The scan enable reaches 1,300 pins through the port buffer and the buffers
+# of repair_design. In run r02 one of its nets had 67 pins over 34 x 30 um,
+# and the counter clock gates at its far end saw 0.37 ns at sign-off against
+# the Liberty limit of 0.32 ns: the first ECO round's repair mended it on its
+# extraction, and the next routing undid it. A last net of the enable's tree
+# (one that drives no buffer but the splits' own) whose other pins spread wider
+# than split_span_um (half perimeter of their box) or number more than
+# split_loads is split: the pins on one side of the median along the box's
+# longer side move to a new buffer of the same kind, placed at their centre
+# and driven from the net itself, and the rest stay. Each half is judged
+# again. The far pins thus hang behind one short-wired buffer, and the nets
+# above are left as repair made them; splitting from the net's input instead
+# gathered the copies on the input net, whose slew then rose to 0.53 ns on
+# estimates (a test on run r02's final database).
+set split_span_um 40
+set split_loads 48
+
+proc enable_nets {port_net} {
+    set nets [list $port_net]
+    set pending [list $port_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set output [$inst findITerm Y]
+            if {[$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc split_enable_nets {port report} {
+    global block split_span_um split_loads
+    if {![info exists ::enable_split_count]} {
+        set ::enable_split_count 0
+        foreach other [$block getInsts] {
+            if {[regexp {^enable_split_([0-9]+)$} [$other getName] -> number] && $number > $::enable_split_count} {
+                set ::enable_split_count $number
+            }
+        }
+    }
+    set dbu [$block getDefUnits]
+    set split 0
+    set pending [enable_nets [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match enable_split_* [$inst getName]]} continue
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set loads {}
+                break
+            }
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+        if {[llength $loads] < 2} continue
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {($width + $height) / double($dbu) <= $split_span_um && [llength $loads] <= $split_loads} continue
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        set kept [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 0}]
+        set moved [lmap load [lrange $loads $half end] {lindex $load 0}]
+
+        set number [incr ::enable_split_count]
+        set clone [odb::dbInst_create $block [$driver getMaster] enable_split_$number]
+        set clone_net [odb::dbNet_create $block enable_split_net_$number]
+        [$clone findITerm A] connect $net
+        [$clone findITerm Y] connect $clone_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation {*}[centroid $moved]
+        $clone setPlacementStatus PLACED
+        puts $report [format "split %-40s %4d pins over %5.1f x %5.1f um" [$net getName] [llength $loads] \
+            [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+        incr split
+        # Either half may still be too wide.
+        lappend pending $net $clone_net
+    }
+    return $split
+}
