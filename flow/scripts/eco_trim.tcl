@@ -129,25 +129,6 @@ proc trim_tree {root_net groups report} {
 set split_span_um 40
 set split_loads 48
 
-proc enable_nets {port_net} {
-    set nets [list $port_net]
-    set pending [list $port_net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {![string match BUF* [[$inst getMaster] getName]]} continue
-            set output [$inst findITerm Y]
-            if {[$output getNet] ne "NULL"} {
-                lappend nets [$output getNet]
-                lappend pending [$output getNet]
-            }
-        }
-    }
-    return $nets
-}
-
 proc split_enable_nets {port report} {
     global block split_span_um split_loads
     if {![info exists ::enable_split_count]} {
@@ -160,7 +141,9 @@ proc split_enable_nets {port report} {
     }
     set dbu [$block getDefUnits]
     set split 0
-    set pending [enable_nets [[$block findBTerm $port] getNet]]
+    # The enable's tree is walked as a clock tree is: through buffers' inputs
+    # only, since it meets clock gates at SE, not at their clock pins.
+    set pending [clock_nets_below [[$block findBTerm $port] getNet]]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         set driver [driver_of $net]
