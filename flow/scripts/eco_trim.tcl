@@ -116,21 +116,24 @@ proc trim_tree {root_net groups report} {
 # of repair_design. In run r02 one of its nets had 67 pins over 34 x 30 um,
 # and the counter clock gates at its far end saw 0.37 ns at sign-off against
 # the Liberty limit of 0.32 ns: the first ECO round's repair mended it on its
-# extraction, and the next routing undid it. A last net of the enable's tree
-# (one that drives no buffer but the splits' own) whose other pins spread wider
-# than split_span_um (half perimeter of their box) or number more than
-# split_loads is split: the pins on one side of the median along the box's
-# longer side move to a new buffer of the same kind, placed at their centre
-# and driven from the net itself, and the rest stay. Each half is judged
-# again. The far pins thus hang behind one short-wired buffer, and the nets
-# above are left as repair made them; splitting from the net's input instead
-# gathered the copies on the input net, whose slew then rose to 0.53 ns on
-# estimates (a test on run r02's final database).
-set split_span_um 40
+# extraction, and the next routing undid it. A net of the enable's tree whose
+# pins other than buffers spread wider than split_span_um (half perimeter of
+# their box) or number more than split_loads is split: those on one side of
+# the median along the box's longer side move to a new buffer, placed at
+# their centre and driven from the net itself, and the rest stay, with the
+# buffers. Each half is judged again. The far pins thus hang
+# behind one short-wired buffer, and the nets above are left as repair made
+# them. Splitting from the net's input instead gathered the copies on the
+# input net, whose slew then rose to 0.53 ns on estimates (a test on run r02's
+# final database); splitting only nets that drive no buffer left the net of
+# the worst pins, which also drives two of repair's buffers, as it was (trial
+# b13, 0.360 ns on the second round's extraction).
+set split_span_um 50
 set split_loads 48
+set split_master BUFx6f_ASAP7_75t_L       ;# the new buffers; a half drives at most 48 pins in the box
 
 proc split_enable_nets {port report} {
-    global block split_span_um split_loads
+    global block split_span_um split_loads split_master
     if {![info exists ::enable_split_count]} {
         set ::enable_split_count 0
         foreach other [$block getInsts] {
@@ -151,12 +154,7 @@ proc split_enable_nets {port report} {
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[string match enable_split_* [$inst getName]]} continue
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                set loads {}
-                break
-            }
+            if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
             lassign [$iterm getAvgXY] found x y
             lappend loads [list $iterm $x $y]
         }
@@ -173,7 +171,7 @@ proc split_enable_nets {port report} {
         set moved [lmap load [lrange $loads $half end] {lindex $load 0}]
 
         set number [incr ::enable_split_count]
-        set clone [odb::dbInst_create $block [$driver getMaster] enable_split_$number]
+        set clone [odb::dbInst_create $block [[ord::get_db] findMaster $split_master] enable_split_$number]
         set clone_net [odb::dbNet_create $block enable_split_net_$number]
         [$clone findITerm A] connect $net
         [$clone findITerm Y] connect $clone_net
