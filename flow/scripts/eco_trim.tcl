@@ -112,8 +112,8 @@ proc trim_tree {root_net groups report} {
 }
 
 # ENABLE NET SPLIT
-# The scan enable reaches 10,591 pins (r02) through the port buffer and 183
-# buffers of repair_design. In run r02 one of its nets had 67 pins over 34 x 30 um,
+# The scan enable reaches 10,591 pins through 183 buffers, the port's and
+# repair_design's (run r02). In r02 one of its nets had 67 pins over 34 x 30 um,
 # and the counter clock gates at its far end saw 0.37 ns at sign-off against
 # the Liberty limit of 0.32 ns: the first ECO round's repair mended it on its
 # extraction, and the next routing undid it. A net of the enable's tree whose
