@@ -20,13 +20,17 @@ set block [ord::get_db_block]
 # (the ECO stage of commit 1224d85 on run r02's routed block) ended at +10.7
 # ps of setup on the stage's own extraction, and sign-off read -1.7 ps at one
 # port budget and -4.6 to -9.2 ps of hold at one chain link, and slews up to
-# 0.37 ns on nets that the stage had repaired. This stage repairs on the
-# extracted wires of the routed block without touching the tree (no pads, no
-# resizing of clock buffers), then routes only the nets that the repair
-# touched, with every unchanged cell locked, and starts again on a new
-# extraction until a round changes nothing or fix_rounds have run. A round
-# whose routing ends with markers, or stops, routes every signal net again.
-set fix_rounds 3
+# 0.37 ns on nets that the stage had repaired. Its last round had also put
+# pads into the tree, whose new nets had no extracted wires when the round
+# judged hold. This stage repairs on the extracted wires of the routed block
+# without touching the tree (no pads, no resizing of clock buffers), with
+# every unchanged cell locked while the placement is legalized, routes the
+# block again, and starts again on a new extraction until a round changes
+# nothing or fix_rounds have run. Routing only the touched nets was tried
+# first (trial b14a, 271 nets and 147 new cells on b13's database) and left
+# 813,542 router markers at 30% of the first pass, as in run b10, so every
+# signal net is routed again.
+set fix_rounds 2
 
 # Router markers in a report of detailed_route; a missing report fails.
 proc marker_count {file} {
@@ -109,23 +113,10 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     }
 
     # ROUTE
-    # Only the touched nets lose their wires; the router keeps the rest.
-    foreach net $touched {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
     global_route -end_incremental
     global_connect
     set report $build_dir/reports/eco_fix_drc_$round.rpt
-    file delete $report
-    if {[catch {detailed_route -output_drc $report -droute_end_iter $drt_end_iteration -verbose 1} message]} {
-        puts "last ECO round $round: the router stopped ($message); every signal net is routed again"
-        route_all $report
-    } elseif {[marker_count $report] > 0} {
-        puts "last ECO round $round: [marker_count $report] router markers; every signal net is routed again"
-        route_all $report
-    }
+    route_all $report
     puts "last ECO round $round: [marker_count $report] router markers"
 }
 write_db $build_dir/16_eco_fix.odb
