@@ -47,3 +47,5 @@ balanced-tree-run,r02,032ba72,15_eco,-106.5,,1.1,,,
 tree-stage-7beb021-trial,b11c,7beb021,11_cts,-361.1,,-509.9,,,
 balanced-tree-run,r02,032ba72,6_final_signoff,-4.0,-4.0,2.2,,0,
 tree-stage-macro-feed-trial,b11d,uncommitted,11_cts,,,,,,
+eco-trim-split-on-r02-route,b13,1224d85,15_eco,-93.2,,3.4,,0,
+eco-trim-split-on-r02-route,b13,1224d85,6_final_signoff,-1.7,-1.7,-9.2,,0,
