@@ -57,7 +57,16 @@ proc route_all {report} {
     detailed_route -output_drc $report -droute_end_iter $drt_end_iteration -verbose 1
 }
 
+# The global routes stored with the ECO stage's database did not serve: in
+# run r03 the first repair here stopped on a net whose stored route reached one
+# of its five pins (RSZ-0074). Each round therefore starts from a new global
+# route of the block as it stands, with the global route stage's settings.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
 for {set round 1} {$round <= $fix_rounds} {incr round} {
+    global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_fix_congestion_$round.rpt
     # The kit has one set of extraction rules, which serves both corners.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/eco_fix_$round.spef
