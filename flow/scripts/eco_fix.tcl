@@ -57,16 +57,18 @@ proc route_all {report} {
     detailed_route -output_drc $report -droute_end_iter $drt_end_iteration -verbose 1
 }
 
-# The global routes stored with the ECO stage's database did not serve: in
-# run r03 the first repair here stopped on a net whose stored route reached one
-# of its five pins (RSZ-0074). Each round therefore starts from a new global
-# route of the block as it stands, with the global route stage's settings.
+# Global routing is kept out of the repair: with incremental global routing
+# open, as in the ECO stage, run r03's first repair here stopped on a net
+# whose new global route reached one of its five pins (RSZ-0074), also after
+# a new global route of the whole block. The repair therefore judges the nets
+# it changes without wires (OpenROAD's wire load fallback, EST-0027), and the
+# block gets a new global route, with the global route stage's settings,
+# before it is routed again.
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 for {set round 1} {$round <= $fix_rounds} {incr round} {
-    global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_fix_congestion_$round.rpt
     # The kit has one set of extraction rules, which serves both corners.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/eco_fix_$round.spef
@@ -81,7 +83,6 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
 
     set snapshot [placement_snapshot]
     set instances [llength [$block getInsts]]
-    global_route -start_incremental
 
     # REPAIR
     # As in the ECO stage: slew and load with the scan enable free and its
@@ -116,13 +117,12 @@ for {set round 1} {$round <= $fix_rounds} {incr round} {
     puts [format "last ECO round %d: %d instances added, %d nets touched" $round \
         [expr {[llength [$block getInsts]] - $instances}] [llength $touched]]
     if {![llength $touched] && [llength [$block getInsts]] == $instances} {
-        global_route -end_incremental
         puts "last ECO round $round changed nothing"
         break
     }
 
     # ROUTE
-    global_route -end_incremental
+    global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_fix_congestion_$round.rpt
     global_connect
     set report $build_dir/reports/eco_fix_drc_$round.rpt
     route_all $report
