@@ -168,42 +168,6 @@ proc split_wide_leaves {root_net span_um report} {
     return $split
 }
 
-# LEAF PLACE
-# A leaf buffer more than distance_um (x plus y) from the centre of its
-# register pins moves to that centre. In run r03 the pins over 60 ps at TT
-# (43, on the second ECO round's extraction) were all on four leaves whose
-# pins sat in boxes of 2 x 11 to 11 x 14 um, 40 um or more from their buffers
-# (for example clkbuf_3_2__f_u_flow.e4_clock at y = 50 um over pins at y = 5 to
-# 18 um): the buffers left 17 ps of slew, and the wire to the pins gave 66 to
-# 89 ps. Dummy loads stay where they are. Returns the number moved.
-proc center_leaves {root_net distance_um report} {
-    global block
-    set dbu [$block getDefUnits]
-    set moved 0
-    foreach net [clock_nets_below $root_net] {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [is_dummy_load [$iterm getInst]]} continue
-            if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
-                set sinks {}
-                break
-            }
-            lappend sinks $iterm
-        }
-        if {![llength $sinks]} continue
-        lassign [centroid $sinks] x y
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-        if {$distance <= $distance_um} continue
-        $driver setLocation $x $y
-        puts $report [format "moved %-44s %3d pins, %5.1f um to their centre" [$driver getName] [llength $sinks] $distance]
-        incr moved
-    }
-    return $moved
-}
-
 # BALANCE
 # Judged arrival of a sink: macros are clocked macro_lead_ps ahead of their
 # flops on purpose, so a macro pin counts that much later.
