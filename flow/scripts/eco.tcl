@@ -63,6 +63,17 @@ proc touched_nets {snapshot} {
 # routed every signal net again after it, so its last slack and slew figures
 # came from wires that no repair had seen.
 set eco_rounds 2
+
+# MARGINS
+# Run r03 repaired with 10 ps of setup and hold margin (flow/backend.tcl) and
+# lost 16 ps of setup (+10 on the second round's own extraction, -6.3 at
+# sign-off, u_regs.counter_read into the counters) and 12 ps of hold (-2.3 ps
+# at FF on four chain links) to the last routing, which replaces every wire,
+# the tree's too. This stage therefore repairs with wider margins than the
+# stages before it.
+set eco_setup_margin 20
+set hold_margin 15
+
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The kit has one set of extraction rules, which serves both corners.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -80,6 +91,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set snapshot [placement_snapshot]
     set instances [llength [$block getInsts]]
     global_route -start_incremental
+
+    # LEAF PLACE
+    # In the first round, leaf buffers far from their pins move to them
+    # (flow/scripts/eco_trim.tcl); the balance and trim below judge the moved
+    # leaves on their old wires, and the second round on the new ones.
+    if {$round == 1} {
+        set move_report [open $build_dir/reports/eco_leaf_moves.txt w]
+        puts $move_report "leaves moved to their pins: [center_leaves [[$block findBTerm clk] getNet] $leaf_distance_um $move_report]"
+        close $move_report
+    }
 
     # CLOCK BALANCE
     # One balance pass on the extracted wires (flow/scripts/clock_balance.tcl).
