@@ -62,17 +62,16 @@ proc touched_nets {snapshot} {
 # made. The stage ends when a round changes nothing. Run b09 repaired once and
 # routed every signal net again after it, so its last slack and slew figures
 # came from wires that no repair had seen.
-set eco_rounds 2
+set eco_rounds 3
 
-# MARGINS
-# Run r03 repaired with 10 ps of setup and hold margin (flow/backend.tcl) and
-# lost 16 ps of setup (+10 on the second round's own extraction, -6.3 at
-# sign-off, u_regs.counter_read into the counters) and 12 ps of hold (-2.3 ps
-# at FF on four chain links) to the last routing, which replaces every wire,
-# the tree's too. This stage therefore repairs with wider margins than the
-# stages before it.
-set eco_setup_margin 20
-set hold_margin 15
+# The last round repairs only and leaves the tree as it is. Run r03 changed
+# the tree in its last round (pads and resized buffers, whose new nets had no
+# extracted wires when the round judged timing) and lost 16 ps of setup and
+# 12 ps of hold between that round's extraction and sign-off (+10 to -6.3 ps
+# at u_regs.counter_read, +10 to -2.3 ps at four chain links). A repair-only
+# round on trial b13's routed block (trial b14) lost 3.1 ps of setup (+12.8 to
+# +9.7) and 1.3 ps of hold (+10.1 to +8.8) to the routing after it.
+set tree_rounds [expr {$eco_rounds - 1}]
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The kit has one set of extraction rules, which serves both corners.
@@ -92,32 +91,36 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set instances [llength [$block getInsts]]
     global_route -start_incremental
 
-    # LEAF PLACE
-    # In the first round, leaf buffers far from their pins move to them
-    # (flow/scripts/eco_trim.tcl); the balance and trim below judge the moved
-    # leaves on their old wires, and the second round on the new ones.
-    if {$round == 1} {
-        set move_report [open $build_dir/reports/eco_leaf_moves.txt w]
-        puts $move_report "leaves moved to their pins: [center_leaves [[$block findBTerm clk] getNet] $leaf_distance_um $move_report]"
-        close $move_report
-    }
+    # TREE
+    # Only in the rounds before the last (tree_rounds).
+    if {$round <= $tree_rounds} {
+        # LEAF PLACE
+        # In the first round, leaf buffers far from their pins move to them
+        # (flow/scripts/eco_trim.tcl); the balance and trim below judge the moved
+        # leaves on their old wires, and the second round on the new ones.
+        if {$round == 1} {
+            set move_report [open $build_dir/reports/eco_leaf_moves.txt w]
+            puts $move_report "leaves moved to their pins: [center_leaves [[$block findBTerm clk] getNet] $leaf_distance_um $move_report]"
+            close $move_report
+        }
 
-    # CLOCK BALANCE
-    # One balance pass on the extracted wires (flow/scripts/clock_balance.tcl).
-    # The tree stage balanced on placement estimates, and in run r01 the
-    # routed block's clock pins then spread over 98 ps at SS against 88 on
-    # those estimates, with different branches moving by 2 to 24 ps.
-    # Pads are taken out only in the first round: once the router has run in
-    # this session, a deleted instance made the next global route stop with a
-    # segmentation fault in pin access (a test on run r01's routed database).
-    # From the second round on the balance only inserts.
-    set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
-    puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
-        $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
-    # Then the window's buffers are sized to its median (flow/scripts/eco_trim.tcl).
-    puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
-    close $balance_report
-    puts [read [open $build_dir/reports/eco_balance_$round.txt]]
+        # CLOCK BALANCE
+        # One balance pass on the extracted wires (flow/scripts/clock_balance.tcl).
+        # The tree stage balanced on placement estimates, and in run r01 the
+        # routed block's clock pins then spread over 98 ps at SS against 88 on
+        # those estimates, with different branches moving by 2 to 24 ps.
+        # Pads are taken out only in the first round: once the router has run in
+        # this session, a deleted instance made the next global route stop with a
+        # segmentation fault in pin access (a test on run r01's routed database).
+        # From the second round on the balance only inserts.
+        set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
+        puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
+            $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
+        # Then the window's buffers are sized to its median (flow/scripts/eco_trim.tcl).
+        puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
+        close $balance_report
+        puts [read [open $build_dir/reports/eco_balance_$round.txt]]
+    }
 
     # Slew and load with a margin, since the router changes the wires that
     # this repair judges: run r01 left 4 to 19 pins up to 0.35 ns at sign-off
