@@ -49,3 +49,10 @@ balanced-tree-run,r02,032ba72,6_final_signoff,-4.0,-4.0,2.2,,0,
 tree-stage-macro-feed-trial,b11d,uncommitted,11_cts,,,,,,
 eco-trim-split-on-r02-route,b13,1224d85,15_eco,-93.2,,3.4,,0,
 eco-trim-split-on-r02-route,b13,1224d85,6_final_signoff,-1.7,-1.7,-9.2,,0,
+trim-split-run,r03,be7b0bd,12_repair,0.3,,8.8,,,
+trim-split-run,r03,be7b0bd,13_global_route,1.0,,10.0,,,
+trim-split-run,r03,be7b0bd,14_detail_route,,,,,0,
+trim-split-run,r03,ce8a225,15_eco,-16.6,,3.3,,0,
+trim-split-run,r03,0306385,6_final_signoff,-6.3,-98.4,-2.3,,0,
+eco-fix-on-b13,b14,c34e5e4,16_eco_fix,9.7,,8.8,,,
+leaf-move-tree-trial,b15,4d68812,11_cts,-384.3,,-532.6,,,
