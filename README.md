@@ -18,72 +18,66 @@ only the power grid, left out.
 
 ## Status
 
-The design is **not signed off**. Run r01, `make signoff` from a clean
-checkout (runs/r01.rst), routed the block with no router or deck marker and
-ran the whole `signoff run` in both modes at SS, TT and FF. It ends SIGNOFF
-OPEN (24 checks passed, slack, clocks and electrical open): setup misses by
-8.0 ps at SS at 72 endpoints, the worst on the counters' read path, 64 clock pins exceed
-the 60 ps clock slew at TT, 4 to 19 pins are a little over the slew limit, and
-two of our own checks fail (clock skew 98.0 ps at SS, idle power 15.07%). The
-window's decision loop, which missed by 88 ps in run b09, meets setup. Every
-miss stands in `signoff/pending` with its cause.
+The design is **not signed off**. The newest full run, r03 (runs/r03.rst),
+built every stage of its final database from inputs equal to those of commit
+0306385 and ran the whole `signoff run --record` in both modes at SS, TT and
+FF. It reads SIGNOFF FAIL (24 checks passed): electrical failed only because
+its pending row had nothing left under it, since slew and capacitance are met
+everywhere (the row is gone since commit c4d46af), and slack and clocks are
+open. Setup misses by 6.3 ps at SS at 48 endpoints (`u_regs.counter_read`
+into the counters' high parts), hold by 2.3 ps at FF at four scan-chain links,
+and 43 clock pins exceed the 60 ps clock slew at TT (88.8 ps). Every one of
+our own checks passes: clock skew 51.6 / 44.6 / 42.7 ps at SS / TT / FF with
+the window subtree at 19.1 / 23.7 / 28.3 ps, idle ratio 14.62%, SLVT share
+18.15%, scan shift, four-state reset, the withdrawn-shape check and the counter
+proof. Each miss stands in `signoff/pending` with its cause.
 
-Every stage of r01 was built from inputs equal to those of commit 74bfb93.
-Make ran at four commits in one build folder and redid a stage only where the
-content of its inputs had changed (runs/r01.rst), so the figures here come
-from that commit's flow. The RTL is frozen at commit 2f71d08, and the
-floorplan script fixes the outline that 53% starting utilization gave: die
-207.252 x 139.860 um, core 202.932 x 135.540 um. The block holds 47,906
-instances against the planned 50,000: 35,364 from synthesis with scan (37,228
-cells synthesized), 2,386 clock tree cells, 743 delay cells on scan links, 807
-hold delay cells, 3,443 repair buffers, 5,140 taps and end caps and 23 macros,
-with 370,004 fillers apart.
+Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
+setup by 8.0 ps and failed two of our own checks. The table gives r03's
+figures.
 
-Work since r01 (runs/b11.rst, b12.rst, r02.rst) is not yet in a release
-figure:
+The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
+outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
+202.932 x 135.540 um. r03's block holds 48,361 instances against the planned
+50,000: 35,364 from synthesis with scan (37,228 cells synthesized), 2,579
+clock tree cells, 822 delay cells on scan links, 774 hold delay cells, 3,659
+repair buffers, 5,140 taps and end caps and 23 macros, with 367,495 fillers
+apart.
+
+What changed since r01, each with its run (runs/b11.rst to b14.rst, r02.rst,
+r03.rst):
 
 - The tree is balanced by pads against the median arrival, on placement
-  estimates in the tree stage and again on extracted wires in each ECO round
-  (commits 8f568f0 and 032ba72). Trial b12 ran the ECO stage of 032ba72 on
-  r01's routed database, and `signoff run` on the result by hand. That said
-  SIGNOFF FAIL only because the slack row of `signoff/pending` had nothing
-  left under it: setup and hold met at every corner (+2.6 ps at SS), clock skew 53.1 / 42.1 / 41.2 ps, window
-  subtree 27.6 / 27.7 / 32.6 ps (FF over 30), slew over the limit at 0 / 2 /
-  13 pins (counter clock gates' SE pins, up to 0.333 ns at FF), idle ratio
-  14.86%, clock-pin slew unchanged (111.6 ps at 66 pins). Its tree and its
-  stages up to routing are r01's, so it is a trial, not a release.
-- The tree stage also splits wide leaves and gives each window macro its own
-  buffer, the fixes for clock-pin slew. Run r02 is `make signoff` with every
-  stage's inputs equal to commit 032ba72's (runs/r02.rst), built in a copy of
-  r01's build folder: SIGNOFF OPEN (24 passed; slack, clocks, electrical
-  open). Setup misses by 4.0 ps at one port budget (`in_valid` into the E0
-  clock gate), clock-pin slew reads 126.3 ps at 69 pins (the split skipped
-  every leaf with a dummy load), 34 to 46 counter clock-gate SE pins are up
-  to 0.390 ns, skew is 63.3 / 49.7 / 46.7 ps (met), the window 39.0 / 33.3 /
-  31.8 ps (missed) and the idle ratio 14.88% (met, with idle power up to
-  0.738 mW and the workload figure up more). Its repair after the tree took
-  160 minutes (r01: 9). HEAD's tree stage mends the skipped leaves and the
-  macros' late feed, and has not been routed.
-- The tree and ECO stages of HEAD differ from those of commit 74bfb93, so
-  `make signoff` at HEAD rebuilds from the tree stage on and gives figures
-  that no run has recorded yet.
+  estimates in the tree stage and again on extracted wires in the ECO rounds;
+  wide leaves are split and each window macro has its own buffer (runs r02,
+  r03). Block skew went from 98.0 ps (r01) to 51.6 ps at SS.
+- The ECO rounds size the window's clock buffers top-down to the window's
+  median (r03: window 19.1 / 23.7 / 28.3 ps against 39.0 / 33.3 / 31.8 in r02)
+  and split the scan enable's wide nets (r03: no slew pin over the limit,
+  against 34 to 46 in r02).
+- HEAD's ECO stage differs from r03's: a third round repairs without changing
+  the tree, against the setup and hold lost after a round that did (r03:
+  +10 ps on the stage's extraction, -6.3 and -2.3 ps at sign-off), and the
+  first round moves leaf buffers that stand far from their pins, the cause of
+  every slow clock pin in r03. `make signoff` at HEAD rebuilds from the ECO
+  stage on and gives figures that no finished run has recorded yet.
 
-| Target | Limit | Measured, run r01 (commit 74bfb93) | Source |
+| Target | Limit | Measured, run r03 (commit 0306385) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | -8.0 ps, 72 of 22,632 endpoints; the worst run from `u_regs.counter_read` into the counters' high parts | sign-off slack, open |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+185.3 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | met (+0.3 ps at SS on a chain link) | sign-off slack |
-| Slew and capacitance | Liberty limits | slew: 4 pins over at SS, 11 at TT, 19 at FF (worst 0.350 ns); capacitance met | sign-off electrical, open |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | 98.0 / 76.4 / 68.0 ps, window subtree 47.9 / 37.7 / 33.2 ps | `make check-clock_skew`, open |
-| Clock-pin slew and port skew | sign-off limits | slew 114.8 ps at TT against 60 at 64 of 10,300 pins; port skew met | sign-off clocks, open |
+| Setup at SS, func | WNS >= 0 | -6.3 ps, 48 of 22,632 endpoints (-98.4 ps in all); all from `u_regs.counter_read` into the counters' high parts | sign-off slack, open |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+193.4 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | -2.3 ps at FF at 4 chain links (both modes); SS +11.3, TT +4.5 ps | sign-off slack, open |
+| Slew and capacitance | Liberty limits | met at every corner in both modes | sign-off electrical (failed only on its stale pending row) |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | 51.6 / 44.6 / 42.7 ps, window subtree 19.1 / 23.7 / 28.3 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | slew 88.8 ps at TT against 60 at 43 of 10,300 pins, all on four leaves; port skew met | sign-off clocks, open |
 | Routing | no marker | none, no open, no short | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) on VDD, 1.64% on VSS (estimate, macro power as specified) | sign-off ir |
-| Power, workload at TT | | 101.4 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 15.07% (0.719 of 4.771 mW, estimate) | `make check-idle_power`, open |
-| SLVT share | at most 32% | 18.23% of 42,743 cells | `make check-slvt_share` |
+| Power, workload at TT | | 101.7 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
+| Idle power ratio at TT | at most 15% | 14.62% (0.730 of 4.988 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 18.15% of 43,198 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
@@ -133,8 +127,10 @@ rounds on extracted wires, fill), runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
 formal-counters-bad`) and the instance report. Run r01 took about three
-hours on 8 threads; with the balanced tree the repair after the tree alone
-took 160 minutes (run r02).
+hours on 8 threads. In run r03 the stages from scan stitching on took 5
+(tree), 10 (repair), 21 (global route), 24 (detailed route) and 60 minutes
+(ECO, two rounds), and the sign-off run 20; HEAD's ECO stage has a third
+round. Run r02's repair after the tree took 160 minutes.
 
 `make views` writes the hand-off views from the final database, and `make
 views-compare` reads them back and writes the comparison of run v01.
@@ -161,57 +157,55 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r01 reads 0.719 mW idle and 4.771
-   mW at load, 15.07% against 15%. It is an estimate, since the macros'
-   Liberty is an abstract, and it misses the limit.
+   window, with macro power left out. Run r03 reads 0.730 mW idle and 4.988
+   mW at load, 14.62% against 15%. It is an estimate, since the macros'
+   Liberty is an abstract.
 
 ## Open items
 
-Each miss of r01, with the attempts made on it so far:
+Each miss of run r03, with the attempts made on it so far:
 
-- Setup misses by 8.0 ps at SS at 72 endpoints (-198.7 ps in all), all from
-  `u_regs.counter_read`, on the free-running branch behind 14 pads, into the
-  counters' high parts clocked 104 ps earlier (runs/r01_paths.txt). Attempts:
-  ECO repair rounds on extracted wires (r01: -37.6 to -8.0 ps); the ECO
-  balance with a 10 ps setup margin (trial b12: met, +2.6 ps); the balanced
-  tree from the tree stage on (r02: -4.0 ps at one port budget, `in_valid`
-  into the E0 clock gate's enable; the counter paths met).
-- 64 clock pins exceed 60 ps of slew at TT (114.8 ps at worst): the sixteen
-  window macros (four 25 fF clock pins on one buffer) and seven flop leaves
-  spread over up to 43 x 48 um (runs/b11.rst). Attempts: the macro rows'
-  own buffers (r01); a buffer per window macro and leaves split over 35 um
-  (r02: the macros passed, but 69 pins still read up to 126.3 ps at TT at
-  sign-off, since the split skipped every leaf that held one of the tree
-  builder's dummy loads). The
-  split now leaves those loads with the original buffer, at 40 um; that
-  version has not been routed. b12 kept r01's tree and read 111.6 ps.
-- 4 to 19 pins are up to 30 ps over the 0.32 ns slew limit. Attempts: repair
-  on extracted wires (r01); with a 10% margin (b12: 0 / 2 / 13 pins, all on
-  the counter clock gates' SE pins of the `scan_en` net, up to 0.333 ns at
-  FF; r02: 34 / 41 / 46 such pins, up to 0.390 ns). Buffering that net ahead
-  of the gates is not done.
-- Clock skew is 98.0 ps at SS (TT and FF pass) and the window subtree 47.9 ps
-  against 30. Attempts: the window subtree and macro rows (r01); the balance
-  on extracted wires (b12: 53.1 / 42.1 / 41.2 ps, window 27.6 / 27.7 / 32.6
-  ps, FF over); the balance from the tree stage on (r02: 63.3 / 49.7 / 46.7
-  ps, window 39.0 / 33.3 / 31.8 ps; on its estimates the window's macros were
-  the latest pins, since their feed was chosen against the decision flops
-  alone). The skew script times the shift
-  mode with `scan_en` left free, because OpenSTA passes no rising edge
-  through a clock gate whose SE is held high. The tree is the same in both
-  modes and only the gates' enables differ, so these arrivals are the shift
-  mode's.
-- The idle power ratio reads 15.07% against 15% (estimate). b12 read 14.86%
-  and r02 14.88%, but only because their pads on gated branches raised the
-  workload figure; idle power itself did not fall (0.7186 and 0.7383 mW). The pad chains ahead of the
-  free-running registers are the lever, and no attempt has been made on them.
-- With the balanced tree, the repair after the tree took 160 minutes (r02)
-  against 9 (r01), with 1,649 of its failing paths through one high-fanout
-  start (`u_regs.counter_index`). The cause is a reading, not measured.
+- Setup misses by 6.3 ps at SS at 48 endpoints, all from
+  `u_regs.counter_read`, clocked late on the free-running branch, into the
+  counters' high parts. Attempts: ECO repair rounds on extracted wires (r01:
+  -8.0 ps at 72 endpoints); the ECO balance with a 10 ps setup margin (trial
+  b12: met, +2.6 ps); the balanced tree from the tree stage on (r02: the
+  counter paths met, -4.0 ps at one port budget, `in_valid` into the E0 clock
+  gate's enable); r03 (-6.3 ps): its last ECO round judged these paths at +10
+  ps, then changed the tree and routed every net again. HEAD's ECO stage ends
+  with a round that repairs without changing the tree (trial b14 lost 3.1 ps
+  to the routing after such a round); not yet run on a full run.
+- Hold misses by 2.3 ps at FF at four scan-chain links (`u_tap.entry`), also
+  after the last ECO round's tree changes (+10 ps there); the same fix as for
+  setup applies. r01 and r02 met hold; b13 missed by 9.2 ps at one link.
+- 43 clock pins exceed 60 ps of slew at TT (88.8 ps at worst), all on four
+  leaves (`u_flow.e4_clock`, the register unit's leaf and two of
+  `u_tap.e2_clock`'s) whose buffers stand 40 um or more from their pins.
+  Attempts: the macro rows' own buffers (r01: 114.8 ps at 64 pins); a buffer
+  per window macro and leaves split over 35 um (r02: 126.3 ps at 69 pins, the
+  split skipped leaves with a dummy load); the split with dummy loads kept, at
+  40 um (r03: 88.8 ps at 43 pins). HEAD's ECO stage moves leaf buffers more
+  than 15 um from their pins' centre to it in its first round; the tree stage
+  of a trial with the same move (b15) moved those four among 52, not routed.
+- Trial b14's repair-only round left 0.355 ns of slew at a balancer pin after
+  routing, because repair_design there judged its new nets without wires. r03
+  met slew everywhere, so this is a weakness of a stage that is not in the
+  flow, not of r03.
+- A last ECO stage after the ECO stage (repair on the routed block's
+  extraction, commits d734330 to 0db9151) stopped in OpenROAD three times on
+  r03's ECO database (RSZ-0074 on a six-pin net whose global route reached
+  one pin, with and without a fresh global route; a segmentation fault in the
+  global router's dirty-net callback during a pin swap) and is not in the
+  flow. Routing only the touched nets after a repair left 813,542 router
+  markers at 30% of the first pass (trial b14a), as in run b10.
+- The repair after the tree took 160 minutes in r02 and 10 in r03 with the
+  same 1,954 failing endpoints at its start; why r02's was slow is not known.
 - After the router has run in an OpenROAD session, deleting an instance made
   the next global route stop with a segmentation fault (trial b11b). The ECO
   stage therefore takes pads out only in its first round; the fault itself
   was not traced.
+- The window trim judges the window at SS only; r03's window reads 28.3 ps at
+  FF against 30, the least margin of the skew figures.
 - The timing models' early clock to output follows the latest path, up to
   116 ps late, so hold at the chip's capturing flops is judged on the netlist
   and SPEF (doc/integration.rst).
