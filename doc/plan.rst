@@ -274,7 +274,10 @@ The tree as built has these parts of its own besides the stock tree.
   quarters of a pad on average, gets pads ahead of its top cell or loses pads
   from a chain above it, as far as its other pins stay in the band. The tree
   stage does this on placement estimates, and the ECO stage once more in each
-  round on the extracted wires.
+  round but the last on the extracted wires, where it also sizes the window's
+  buffers top-down to the window's median and, in its first round, moves leaf
+  buffers more than 15 um from their pins' centre to it. The ECO stage's last
+  round repairs timing without changing the tree.
 
 Each row's centre buffer is fed from the net of the tree that clocks its
 macros closest to 20 ps ahead of their flops, and no macro buffer hangs on a

@@ -56,3 +56,5 @@ trim-split-run,r03,ce8a225,15_eco,-16.6,,3.3,,0,
 trim-split-run,r03,0306385,6_final_signoff,-6.3,-98.4,-2.3,,0,
 eco-fix-on-b13,b14,c34e5e4,16_eco_fix,9.7,,8.8,,,
 leaf-move-tree-trial,b15,4d68812,11_cts,-384.3,,-532.6,,,
+leaf-move-repair-round-run,r04,eeb4d1d,15_eco,7.0,,-0.9,,0,
+leaf-move-repair-round-run,r04,eeb4d1d,6_final_signoff,8.5,0.0,8.9,,0,

@@ -10,74 +10,80 @@ bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
 release that withdraws the two-port 128x64: the duplicate window uses sixteen
 two-port 64x64 macros.
 
-![Routed layout, run r01](runs/routed.png)
+![Routed layout, run r04](runs/routed.png)
 
-The picture is the GDS of run r01, signal metals M2 to M7 only: the window
+The picture is the GDS of run r04, signal metals M2 to M7 only: the window
 row on the north edge, the table row on the south, and M8 and M9, which carry
 only the power grid, left out.
 
 ## Status
 
-The design is **not signed off**. The newest full run, r03 (runs/r03.rst),
-built every stage of its final database from inputs equal to those of commit
-0306385 and ran the whole `signoff run --record` in both modes at SS, TT and
-FF. It reads SIGNOFF FAIL (24 checks passed): electrical failed only because
-its pending row had nothing left under it, since slew and capacitance are met
-everywhere (the row is gone since commit c4d46af), and slack and clocks are
-open. Setup misses by 6.3 ps at SS at 48 endpoints (`u_regs.counter_read`
-into the counters' high parts), hold by 2.3 ps at FF at four scan-chain links,
-and 43 clock pins exceed the 60 ps clock slew at TT (88.8 ps). Every one of
-our own checks passes: clock skew 51.6 / 44.6 / 42.7 ps at SS / TT / FF with
-the window subtree at 19.1 / 23.7 / 28.3 ps, idle ratio 14.62%, SLVT share
-18.15%, scan shift, four-state reset, the withdrawn-shape check and the counter
-proof. Each miss stands in `signoff/pending` with its cause.
+The design is **signed off on run r04**: `signoff run --record` on its
+routed database said SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable), and every one of our own
+checks passes. It is not yet a release: r04 was not built from a clean
+checkout, and no hand-off views were made from it.
+
+Run r04 (runs/r04.rst) is `make signoff` in a copy of run r03's build folder:
+make kept r03's stages up to detailed routing, whose inputs had not changed,
+and ran the ECO stage and everything after it, so every stage of its final
+database was built from inputs equal to those of commit eeb4d1d (and of every
+later commit up to this one). Its first sign-off run failed only on two
+pending rows that had nothing left under them; with the pending list empty
+(commit bbe12d3), `signoff run --record` ran again on the same database.
+Setup is met at every corner in both modes (+8.5 ps at SS), hold too (+8.9
+ps at SS), the worst clock pin reads 56.8 ps of slew at TT against 60, and
+slew, capacitance and port skew are met. Every one of our own checks passes:
+clock skew 50.1 / 43.9 / 41.7 ps at SS / TT / FF with the window subtree at
+18.1 / 22.5 / 27.7 ps, idle ratio 14.50%, SLVT share 18.13%, scan shift,
+four-state reset, the withdrawn-shape check and the counter proof.
 
 Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
-setup by 8.0 ps and failed two of our own checks. The table gives r03's
-figures.
+setup by 8.0 ps and failed two of our own checks; its hand-off views were not
+rebuilt from r04. r04 is one run from a build folder that earlier runs had
+filled, not a clean checkout; see the open items.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. r03's block holds 48,361 instances against the planned
-50,000: 35,364 from synthesis with scan (37,228 cells synthesized), 2,579
-clock tree cells, 822 delay cells on scan links, 774 hold delay cells, 3,659
-repair buffers, 5,140 taps and end caps and 23 macros, with 367,495 fillers
+202.932 x 135.540 um. r04's block holds 48,424 instances against the planned
+50,000: 35,364 from synthesis with scan (37,228 cells synthesized), 2,585
+clock tree cells, 868 delay cells on scan links, 784 hold delay cells, 3,660
+repair buffers, 5,140 taps and end caps and 23 macros, with 367,220 fillers
 apart.
 
-What changed since r01, each with its run (runs/b11.rst to b14.rst, r02.rst,
-r03.rst):
+What changed since r01, each with its run (runs/b11.rst to b14.rst, r02.rst
+to r04.rst):
 
 - The tree is balanced by pads against the median arrival, on placement
   estimates in the tree stage and again on extracted wires in the ECO rounds;
   wide leaves are split and each window macro has its own buffer (runs r02,
-  r03). Block skew went from 98.0 ps (r01) to 51.6 ps at SS.
+  r03). Block skew went from 98.0 ps (r01) to 50.1 ps at SS (r04).
 - The ECO rounds size the window's clock buffers top-down to the window's
   median (r03: window 19.1 / 23.7 / 28.3 ps against 39.0 / 33.3 / 31.8 in r02)
   and split the scan enable's wide nets (r03: no slew pin over the limit,
   against 34 to 46 in r02).
-- HEAD's ECO stage differs from r03's: a third round repairs without changing
-  the tree, against the setup and hold lost after a round that did (r03:
-  +10 ps on the stage's extraction, -6.3 and -2.3 ps at sign-off), and the
-  first round moves leaf buffers that stand far from their pins, the cause of
-  every slow clock pin in r03. `make signoff` at HEAD rebuilds from the ECO
-  stage on and gives figures that no finished run has recorded yet.
+- The ECO stage's first round moves leaf buffers that stand far from their
+  pins, the cause of every slow clock pin in r03 (r04: none over 60 ps,
+  against 43), and its third and last round repairs without changing the
+  tree (r04: setup +8.5 and hold +8.9 ps, against -6.3 and -2.3 in r03 after
+  a last round that changed it).
 
-| Target | Limit | Measured, run r03 (commit 0306385) | Source |
+| Target | Limit | Measured, run r04 (commit eeb4d1d) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | -6.3 ps, 48 of 22,632 endpoints (-98.4 ps in all); all from `u_regs.counter_read` into the counters' high parts | sign-off slack, open |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+193.4 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | -2.3 ps at FF at 4 chain links (both modes); SS +11.3, TT +4.5 ps | sign-off slack, open |
-| Slew and capacitance | Liberty limits | met at every corner in both modes | sign-off electrical (failed only on its stale pending row) |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | 51.6 / 44.6 / 42.7 ps, window subtree 19.1 / 23.7 / 28.3 ps | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | slew 88.8 ps at TT against 60 at 43 of 10,300 pins, all on four leaves; port skew met | sign-off clocks, open |
+| Setup at SS, func | WNS >= 0 | met, +8.5 ps (`u_regs.counter_index` into a counter's high part) | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+189.3 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +8.9 / +10.6 / +9.1 ps | sign-off slack |
+| Slew and capacitance | Liberty limits | met at every corner in both modes | sign-off electrical |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | 50.1 / 43.9 / 41.7 ps, window subtree 18.1 / 22.5 / 27.7 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | slew 56.8 ps at worst at TT against 60; port skew 21.2 ps at SS against 50 | sign-off clocks |
 | Routing | no marker | none, no open, no short | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) on VDD, 1.64% on VSS (estimate, macro power as specified) | sign-off ir |
 | Power, workload at TT | | 101.7 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 14.62% (0.730 of 4.988 mW, estimate) | `make check-idle_power` |
-| SLVT share | at most 32% | 18.15% of 43,198 cells | `make check-slvt_share` |
+| Idle power ratio at TT | at most 15% | 14.50% (0.725 of 5.002 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 18.13% of 43,261 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
@@ -128,9 +134,9 @@ own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
 formal-counters-bad`) and the instance report. Run r01 took about three
 hours on 8 threads. In run r03 the stages from scan stitching on took 5
-(tree), 10 (repair), 21 (global route), 24 (detailed route) and 60 minutes
-(ECO, two rounds), and the sign-off run 20; HEAD's ECO stage has a third
-round. Run r02's repair after the tree took 160 minutes.
+(tree), 10 (repair), 21 (global route) and 24 minutes (detailed route); r04's
+ECO stage, three rounds, took 81 minutes on seven cores, and each sign-off run
+about 20. Run r02's repair after the tree took 160 minutes.
 
 `make views` writes the hand-off views from the final database, and `make
 views-compare` reads them back and writes the comparison of run v01.
@@ -157,40 +163,47 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r03 reads 0.730 mW idle and 4.988
-   mW at load, 14.62% against 15%. It is an estimate, since the macros'
+   window, with macro power left out. Run r04 reads 0.725 mW idle and 5.002
+   mW at load, 14.50% against 15%. It is an estimate, since the macros'
    Liberty is an abstract.
 
 ## Open items
 
-Each miss of run r03, with the attempts made on it so far:
+Run r04 closes the misses that r01 to r03 left; each took several attempts:
 
-- Setup misses by 6.3 ps at SS at 48 endpoints, all from
-  `u_regs.counter_read`, clocked late on the free-running branch, into the
-  counters' high parts. Attempts: ECO repair rounds on extracted wires (r01:
-  -8.0 ps at 72 endpoints); the ECO balance with a 10 ps setup margin (trial
-  b12: met, +2.6 ps); the balanced tree from the tree stage on (r02: the
-  counter paths met, -4.0 ps at one port budget, `in_valid` into the E0 clock
-  gate's enable); r03 (-6.3 ps): its last ECO round judged these paths at +10
-  ps, then changed the tree and routed every net again. HEAD's ECO stage ends
-  with a round that repairs without changing the tree (trial b14 lost 3.1 ps
-  to the routing after such a round); not yet run on a full run.
-- Hold misses by 2.3 ps at FF at four scan-chain links (`u_tap.entry`), also
-  after the last ECO round's tree changes (+10 ps there); the same fix as for
-  setup applies. r01 and r02 met hold; b13 missed by 9.2 ps at one link.
-- 43 clock pins exceed 60 ps of slew at TT (88.8 ps at worst), all on four
-  leaves (`u_flow.e4_clock`, the register unit's leaf and two of
-  `u_tap.e2_clock`'s) whose buffers stand 40 um or more from their pins.
-  Attempts: the macro rows' own buffers (r01: 114.8 ps at 64 pins); a buffer
-  per window macro and leaves split over 35 um (r02: 126.3 ps at 69 pins, the
-  split skipped leaves with a dummy load); the split with dummy loads kept, at
-  40 um (r03: 88.8 ps at 43 pins). HEAD's ECO stage moves leaf buffers more
-  than 15 um from their pins' centre to it in its first round; the tree stage
-  of a trial with the same move (b15) moved those four among 52, not routed.
-- Trial b14's repair-only round left 0.355 ns of slew at a balancer pin after
-  routing, because repair_design there judged its new nets without wires. r03
-  met slew everywhere, so this is a weakness of a stage that is not in the
-  flow, not of r03.
+- Setup: ECO repair rounds on extracted wires (r01: -8.0 ps at 72
+  endpoints); the ECO balance with a 10 ps margin (trial b12: +2.6 ps); the
+  balanced tree (r02: -4.0 ps at one port budget); r03 (-6.3 ps at 48
+  endpoints, after a last ECO round that changed the tree); a last round that
+  repairs only (r04: +8.5 ps).
+- Hold: r03 missed by 2.3 ps at FF at four chain links, for the same reason;
+  r04 +8.9 ps.
+- Clock-pin slew: the macro rows' own buffers (r01: 114.8 ps at 64 pins); a
+  buffer per window macro and split leaves (r02: 126.3 ps at 69 pins); the
+  split with dummy loads kept (r03: 88.8 ps at 43 pins, all on four leaves
+  whose buffers stood 40 um or more from their pins); the ECO's leaf moves
+  (r04: 56.8 ps at worst).
+- Slew: repair with a margin (r01, b12, r02: up to 46 SE pins of the counter
+  clock gates over); the scan enable split (r03, r04: met).
+- Clock skew and window: the balance on extracted wires (b12, r02); the
+  window trim (b13, r03, r04: 18.1 / 22.5 / 27.7 ps).
+- Idle ratio: 15.07% in r01; 14.50% in r04, with idle power itself down to
+  0.725 mW (r02: 0.738). Which change gave the drop was not separated.
+
+What is still open or weak:
+
+- r04 was built in a copy of r03's build folder, with stages from runs made
+  at earlier commits whose stage inputs were equal. No `make signoff` from a
+  clean checkout of this commit has been run, and synthesis is not
+  reproducible between runs (below), so a clean rebuild may land elsewhere.
+  The margins it leaves are thin: setup 8.5 ps, hold 8.9 ps, clock-pin slew
+  3.2 ps, window skew 2.3 ps at FF.
+- Release 1.0 and its hand-off views are r01's; no views were built from r04.
+- The tree stage still places the four slow leaves' buffers far from their
+  pins; only the ECO stage moves them. The same move in the tree stage ran in
+  trial b15 (52 leaves moved) and was taken out again so that r04 could keep
+  r03's tree.
+- The window trim judges the window at SS only; FF reads 27.7 ps against 30.
 - A last ECO stage after the ECO stage (repair on the routed block's
   extraction, commits d734330 to 0db9151) stopped in OpenROAD three times on
   r03's ECO database (RSZ-0074 on a six-pin net whose global route reached
@@ -198,14 +211,16 @@ Each miss of run r03, with the attempts made on it so far:
   global router's dirty-net callback during a pin swap) and is not in the
   flow. Routing only the touched nets after a repair left 813,542 router
   markers at 30% of the first pass (trial b14a), as in run b10.
+- Trial b14's repair-only stage, run without incremental global routing
+  open, left 0.355 ns of slew at a balancer pin after routing, because its
+  repair judged new nets without wires. The ECO stage's rounds repair with
+  incremental global routing open and met slew in r03 and r04.
 - The repair after the tree took 160 minutes in r02 and 10 in r03 with the
   same 1,954 failing endpoints at its start; why r02's was slow is not known.
 - After the router has run in an OpenROAD session, deleting an instance made
   the next global route stop with a segmentation fault (trial b11b). The ECO
   stage therefore takes pads out only in its first round; the fault itself
   was not traced.
-- The window trim judges the window at SS only; r03's window reads 28.3 ps at
-  FF against 30, the least margin of the skew figures.
 - The timing models' early clock to output follows the latest path, up to
   116 ps late, so hold at the chip's capturing flops is judged on the netlist
   and SPEF (doc/integration.rst).
