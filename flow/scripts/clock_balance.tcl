@@ -102,6 +102,62 @@ proc is_dummy_load {inst} {
     string match clkload* [$inst getName]
 }
 
+# LEAVES
+# The register clock pins of a leaf net: a net that a buffer drives and whose
+# loads, the tree builder's dummy loads apart, are all register clock pins
+# (no macro). Empty for any other net.
+proc leaf_pins {net} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return {}
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [is_dummy_load [$iterm getInst]]} continue
+        if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+            return {}
+        }
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# The box of some pins and their split at the median along its longer side:
+# width and height in database units, then the pins below the median and the
+# rest.
+proc median_split {iterms} {
+    set points {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $iterm $x $y]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+    set half [expr {[llength $points] / 2}]
+    list $width $height [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 0}] \
+        [lmap point [lrange $points $half end] {lindex $point 0}]
+}
+
+# A new buffer of the given master, driven from input_net, that takes the
+# given loads onto a new net and stands at their centre. Returns the new net.
+proc clone_buffer {master input_net name net_name loads} {
+    global block
+    set clone [odb::dbInst_create $block $master $name]
+    set clone_net [odb::dbNet_create $block $net_name]
+    [$clone findITerm A] connect $input_net
+    [$clone findITerm Y] connect $clone_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    $clone setLocation {*}[centroid $loads]
+    $clone setPlacementStatus PLACED
+    return $clone_net
+}
+
 # LEAF SPLIT
 # A leaf buffer whose register pins spread wider than span_um (half
 # perimeter of their box) is cloned: a copy on the same input drives the half
@@ -120,52 +176,54 @@ proc split_wide_leaves {root_net span_um report} {
     set pending [clock_nets_below $root_net]
     while {[llength $pending]} {
         set pending [lassign $pending net]
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set sinks {}
-        set leaf 1
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [is_dummy_load [$iterm getInst]]} continue
-            if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
-                set leaf 0
-                break
-            }
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $iterm $x $y]
-        }
-        if {!$leaf || [llength $sinks] < 2} continue
-        set xs [lmap sink $sinks {lindex $sink 1}]
-        set ys [lmap sink $sinks {lindex $sink 2}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set sinks [leaf_pins $net]
+        if {[llength $sinks] < 2} continue
+        lassign [median_split $sinks] width height kept moved
         if {($width + $height) / double($dbu) <= $span_um} continue
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set sinks [lsort -integer -index $axis $sinks]
-        set half [expr {[llength $sinks] / 2}]
-        set kept [lmap sink [lrange $sinks 0 [expr {$half - 1}]] {lindex $sink 0}]
-        set moved [lmap sink [lrange $sinks $half end] {lindex $sink 0}]
 
-        set name [$driver getName]
+        set driver [driver_of $net]
         set number [incr ::clock_split_count]
-        set clone [odb::dbInst_create $block [$driver getMaster] clock_split_$number]
-        set clone_net [odb::dbNet_create $block clock_split_net_$number]
+        set clone_net [clone_buffer [$driver getMaster] [[$driver findITerm A] getNet] \
+            clock_split_$number clock_split_net_$number $moved]
         $clone_net setSigType CLOCK
-        [$clone findITerm A] connect [[$driver findITerm A] getNet]
-        [$clone findITerm Y] connect $clone_net
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        $clone setLocation {*}[centroid $moved]
-        $clone setPlacementStatus PLACED
         $driver setLocation {*}[centroid $kept]
-        puts $report [format "split %-44s %3d pins over %5.1f x %5.1f um" $name [llength $sinks] \
+        puts $report [format "split %-44s %3d pins over %5.1f x %5.1f um" [$driver getName] [llength $sinks] \
             [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
         incr split
         # Either half may still be too wide.
         lappend pending $net $clone_net
     }
     return $split
+}
+
+# LEAF PLACE
+# A leaf buffer more than distance_um (x plus y) from the centre of its
+# register pins moves to that centre. In run r03 the pins over 60 ps at TT
+# (43, read on the second ECO round's extraction) were all on four leaves
+# whose pins sat in boxes of 2 x 11 to 11 x 14 um, 40 um or more from their
+# buffers (for example clkbuf_3_2__f_u_flow.e4_clock at y = 50 um over pins at
+# y = 5 to 18 um): the buffers left 17 ps of slew, and the wire to the pins
+# gave 66 to 89 ps. Dummy loads stay where they are. Returns the number moved.
+# The tree stage moves them after the leaf split, and the ECO stage again in
+# its first round, on the routed placement. The tree stage of a trial (b15, on
+# r03's scan-chained database) moved 52 leaves of clk, these four among them.
+proc center_leaves {root_net distance_um report} {
+    global block
+    set dbu [$block getDefUnits]
+    set moved 0
+    foreach net [clock_nets_below $root_net] {
+        set sinks [leaf_pins $net]
+        if {![llength $sinks]} continue
+        set driver [driver_of $net]
+        lassign [centroid $sinks] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance <= $distance_um} continue
+        $driver setLocation $x $y
+        puts $report [format "moved %-44s %3d pins, %5.1f um to their centre" [$driver getName] [llength $sinks] $distance]
+        incr moved
+    }
+    return $moved
 }
 
 # BALANCE

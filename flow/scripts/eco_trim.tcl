@@ -111,45 +111,6 @@ proc trim_tree {root_net groups report} {
     return $changed
 }
 
-# LEAF PLACE
-# A leaf buffer more than distance_um (x plus y) from the centre of its
-# register pins moves to that centre. In run r03 the pins over 60 ps at TT
-# (43, read on the second ECO round's extraction) were all on four leaves
-# whose pins sat in boxes of 2 x 11 to 11 x 14 um, 40 um or more from their
-# buffers (for example clkbuf_3_2__f_u_flow.e4_clock at y = 50 um over pins at
-# y = 5 to 18 um): the buffers left 17 ps of slew, and the wire to the pins
-# gave 66 to 89 ps. Dummy loads stay where they are. Returns the number moved.
-# The ECO stage moves them in its first round; the tree stage of a trial
-# (b15, on r03's scan-chained database) moved 52 leaves of clk, these four
-# among them.
-proc center_leaves {root_net distance_um report} {
-    global block
-    set dbu [$block getDefUnits]
-    set moved 0
-    foreach net [clock_nets_below $root_net] {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
-        set sinks {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] || [is_dummy_load [$iterm getInst]]} continue
-            if {![is_clock_sink $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
-                set sinks {}
-                break
-            }
-            lappend sinks $iterm
-        }
-        if {![llength $sinks]} continue
-        lassign [centroid $sinks] x y
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-        if {$distance <= $distance_um} continue
-        $driver setLocation $x $y
-        puts $report [format "moved %-44s %3d pins, %5.1f um to their centre" [$driver getName] [llength $sinks] $distance]
-        incr moved
-    }
-    return $moved
-}
-
 # ENABLE NET SPLIT
 # The scan enable reaches 10,591 pins through 183 buffers, the port's and
 # repair_design's (run r02). In r02 one of its nets had 67 pins over 34 x 30 um,
@@ -167,7 +128,6 @@ proc center_leaves {root_net distance_um report} {
 # final database); splitting only nets that drive no buffer left the net of
 # the worst pins, which also drives two of repair's buffers, as it was (trial
 # b13, 0.360 ns on the second round's extraction).
-set leaf_distance_um 15                   ;# x plus y from a leaf buffer to its pins' centre
 set split_span_um 50
 set split_loads 48
 set split_master BUFx6f_ASAP7_75t_L       ;# the new buffers; a half drives at most 48 pins in the box
@@ -195,32 +155,15 @@ proc split_enable_nets {port report} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-            lassign [$iterm getAvgXY] found x y
-            lappend loads [list $iterm $x $y]
+            lappend loads $iterm
         }
         if {[llength $loads] < 2} continue
-        set xs [lmap load $loads {lindex $load 1}]
-        set ys [lmap load $loads {lindex $load 2}]
-        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lassign [median_split $loads] width height - moved   ;# the pins below the median stay
         if {($width + $height) / double($dbu) <= $split_span_um && [llength $loads] <= $split_loads} continue
-        set axis [expr {$width >= $height ? 1 : 2}]
-        set loads [lsort -integer -index $axis $loads]
-        set half [expr {[llength $loads] / 2}]
-        set kept [lmap load [lrange $loads 0 [expr {$half - 1}]] {lindex $load 0}]
-        set moved [lmap load [lrange $loads $half end] {lindex $load 0}]
 
         set number [incr ::enable_split_count]
-        set clone [odb::dbInst_create $block [[ord::get_db] findMaster $split_master] enable_split_$number]
-        set clone_net [odb::dbNet_create $block enable_split_net_$number]
-        [$clone findITerm A] connect $net
-        [$clone findITerm Y] connect $clone_net
-        foreach iterm $moved {
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        $clone setLocation {*}[centroid $moved]
-        $clone setPlacementStatus PLACED
+        set clone_net [clone_buffer [[ord::get_db] findMaster $split_master] $net \
+            enable_split_$number enable_split_net_$number $moved]
         puts $report [format "split %-40s %4d pins over %5.1f x %5.1f um" [$net getName] [llength $loads] \
             [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
         incr split
