@@ -55,7 +55,13 @@ opt -purge
 # FLOPS
 # Only flops with a scan twin are allowed, and none with an asynchronous
 # reset, since the scan flops have none.
+# splitnets leaves the wires in an order that changes from run to run (the
+# same wires, in another order), and ABC's result follows the order of its
+# input, so two runs of the same synthesis inputs gave different netlists
+# (runs/b10.rst). sort puts the design back in name order after each
+# splitnets; two runs of this script then wrote the same netlist.
 splitnets
+sort
 yosys rename -wire t:*DFF*
 dfflibmap -liberty $seq_lib {*}$dont_use_args
 if {[catch {select -assert-none t:\$_*DFF* t:\$_*DLATCH*}]} {
@@ -97,6 +103,7 @@ abc -script $build_dir/synth_abc.script {*}$liberty_args {*}$dont_use_args \
     -constr $build_dir/synth_abc.constr -D $clock_period_ps
 
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary_tag H -locell TIELOx1_ASAP7_75t_$primary_tag L
 insbuf -buf BUFx2_ASAP7_75t_$primary_tag A Y
