@@ -266,7 +266,8 @@ The tree as built has these parts of its own besides the stock tree.
 - A leaf whose register pins spread over more than 40 um (half perimeter) is
   split: a copy of its buffer on the same input takes half the pins (a dummy
   load of the tree builder stays with the original), so the pins keep their
-  depth in the tree and the leaf wire its slew.
+  depth in the tree and the leaf wire its slew. After the split, a leaf
+  buffer more than 15 um (x plus y) from its pins' centre moves to it.
 - The tree is balanced by pads (one clock buffer each, 24 ps at SS) against
   the median arrival of its clock pins: the whole block within 20 ps either
   side, and the window (every ``u_window`` clock pin, macros with their lead)
@@ -275,9 +276,9 @@ The tree as built has these parts of its own besides the stock tree.
   from a chain above it, as far as its other pins stay in the band. The tree
   stage does this on placement estimates, and the ECO stage once more in each
   round but the last on the extracted wires, where it also sizes the window's
-  buffers top-down to the window's median and, in its first round, moves leaf
-  buffers more than 15 um from their pins' centre to it. The ECO stage's last
-  round repairs timing without changing the tree.
+  buffers top-down to the window's median and, in its first round, moves far
+  leaf buffers to their pins once more. The ECO stage's last round repairs
+  timing without changing the tree.
 
 Each row's centre buffer is fed from the net of the tree that clocks its
 macros closest to 20 ps ahead of their flops, and no macro buffer hangs on a

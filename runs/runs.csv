@@ -58,3 +58,5 @@ eco-fix-on-b13,b14,c34e5e4,16_eco_fix,9.7,,8.8,,,
 leaf-move-tree-trial,b15,4d68812,11_cts,-384.3,,-532.6,,,
 leaf-move-repair-round-run,r04,eeb4d1d,15_eco,7.0,,-0.9,,0,
 leaf-move-repair-round-run,r04,eeb4d1d,6_final_signoff,8.5,0.0,8.9,,0,
+synthesis-repeat,b16,b3c5fb5,1_synth,,,,,,14455
+synthesis-repeat,b16,b3c5fb5,9_place_detail,14.9,0.0,,,,
