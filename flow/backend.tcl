@@ -12,6 +12,7 @@ set cts_cluster_diameter 40
 set cts_pad_delay_ps 24                   ;# one BUFx12 in a padding chain, at SS
 set cts_leaf_span 40                      ;# um, half perimeter of a leaf's register pins
 set cts_leaf_distance 15                  ;# um, x plus y from a leaf buffer to its pins' centre
+set cts_gate_distance 6                   ;# um, x plus y from a clock gate to its only buffer
 # Balance groups: a scope on instance names and the band either side of the
 # median that its clock pins are held to (flow/scripts/clock_balance.tcl).
 set clock_balance_groups {* 20 u_window.* 10}

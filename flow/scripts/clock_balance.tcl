@@ -226,6 +226,40 @@ proc center_leaves {root_net distance_um report} {
     return $moved
 }
 
+# GATE BUFFERS
+# Each clock gate (ICGx1, the weakest driver in the tree) drives one buffer,
+# the first of its subtree, which the tree builder may place far from it. A
+# gate's only buffer more than distance_um (x plus y) from the gate moves to
+# it, so that the buffer drives the long wire. In run r06 two gates of u_tap
+# stood 20 um from their buffers, with 186 and 157 ps of slew on the gates'
+# outputs at SS and 86 to 97 ps from the gates' inputs to their outputs (the
+# first ECO round's extraction), and their flops came up to 107 ps after the
+# block's median; the other 264 gates' loads stood 2 to 4 um away, with 12 to
+# 36 ps of slew. Returns the number moved.
+proc move_gate_buffers {root_net distance_um report} {
+    global block
+    set dbu [$block getDefUnits]
+    set moved 0
+    foreach net [clock_nets_below $root_net] {
+        set gate [driver_of $net]
+        if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            $iterm getInst
+        }]
+        if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
+        set buffer [lindex $loads 0]
+        lassign [$gate getLocation] x y
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
+        if {$distance <= $distance_um} continue
+        $buffer setLocation $x $y
+        puts $report [format "moved %-44s %5.1f um to its gate %s" [$buffer getName] $distance [$gate getName]]
+        incr moved
+    }
+    return $moved
+}
+
 # BALANCE
 # Judged arrival of a sink: macros are clocked macro_lead_ps ahead of their
 # flops on purpose, so a macro pin counts that much later.

@@ -65,6 +65,7 @@ set split_report [open $build_dir/reports/clock_balance.txt w]
 foreach name $clock_port_nets {
     puts $split_report "leaves of $name split: [split_wide_leaves [[$block findBTerm $name] getNet] $cts_leaf_span $split_report]"
     puts $split_report "leaves of $name moved to their pins: [center_leaves [[$block findBTerm $name] getNet] $cts_leaf_distance $split_report]"
+    puts $split_report "gate buffers of $name moved to their gates: [move_gate_buffers [[$block findBTerm $name] getNet] $cts_gate_distance $split_report]"
 }
 detailed_placement
 

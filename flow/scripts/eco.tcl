@@ -96,12 +96,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$round <= $tree_rounds} {
         # LEAF PLACE
         # In the first round, leaf buffers far from their pins move to them
-        # again, as in the tree stage (flow/scripts/clock_balance.tcl); the
-        # balance and trim below judge the moved leaves on their old wires,
-        # and the second round on the new ones.
+        # again, and clock gates' buffers to their gates, as in the tree
+        # stage (flow/scripts/clock_balance.tcl); the balance and trim below
+        # judge the moved buffers on their old wires, and the second round on
+        # the new ones.
         if {$round == 1} {
             set move_report [open $build_dir/reports/eco_leaf_moves.txt w]
             puts $move_report "leaves moved to their pins: [center_leaves [[$block findBTerm clk] getNet] $cts_leaf_distance $move_report]"
+            puts $move_report "gate buffers moved to their gates: [move_gate_buffers [[$block findBTerm clk] getNet] $cts_gate_distance $move_report]"
             close $move_report
         }
 
