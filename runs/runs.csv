@@ -60,3 +60,10 @@ leaf-move-repair-round-run,r04,eeb4d1d,15_eco,7.0,,-0.9,,0,
 leaf-move-repair-round-run,r04,eeb4d1d,6_final_signoff,8.5,0.0,8.9,,0,
 synthesis-repeat,b16,b3c5fb5,1_synth,,,,,,14455
 synthesis-repeat,b16,b3c5fb5,9_place_detail,14.9,0.0,,,,
+clean-checkout-r04-flow,r05,c29a22b,9_place_detail,10.9,0.0,,,,
+clean-checkout-r04-flow,r05,c29a22b,11_cts,-421.2,,-528.4,,,
+clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,9_place_detail,14.9,0.0,,,,
+clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,12_repair,0.5,0.0,5.9,,,
+clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,13_global_route,-7.5,-18.4,9.5,0,,
+clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,14_detail_route,,,,,0,
+clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,15_eco,-32.8,,-10.6,,,
