@@ -77,22 +77,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The kit has one set of extraction rules, which serves both corners.
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/eco_$round.spef
-    set snapshot [placement_snapshot]
-    set instances [llength [$block getInsts]]
-    global_route -start_incremental
-
-    # PARASITICS
-    # Timing is judged on the extracted wires; a net that the round changes
-    # gets a Steiner estimate. With incremental global routing open, the
-    # resizer otherwise builds a changed net's buffer tree from its global
-    # route, and in run r06 the third round's setup repair stopped on one
-    # whose route reached one of its eight pins (RSZ-0074 at place4571/Y), as
-    # the separate last ECO stage had (commits d734330 to 0db9151). The
-    # placement estimate only sets that source here: every net
-    # then takes the SPEF's wires, which gave the same slack and slew as
-    # reading the SPEF alone (a test on r06's routed database: -28.4 ps of
-    # setup, -10.1 ps of hold).
-    estimate_parasitics -placement
     read_spef -corner ss $build_dir/eco_$round.spef
     read_spef -corner ff $build_dir/eco_$round.spef
     puts "round $round on extracted wires"
@@ -103,6 +87,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Slew and load first, then setup at SS and hold at FF. Functional hold is
     # repaired with the SI checks disabled, and the chain links then get
     # delay cells, as after the tree.
+    set snapshot [placement_snapshot]
+    set instances [llength [$block getInsts]]
+    global_route -start_incremental
 
     # TREE
     # Only in the rounds before the last (tree_rounds).
