@@ -31,10 +31,16 @@ What was run
   the floorplan, the power grid, scan insertion, global and detailed
   placement byte for byte equal to those of run r06.
 
+- Runs r07 (commit de3b980) and r08 (commit fc2e4c4, which differs from
+  de3b980 only in the ECO stage) were each built in a clean checkout, side by
+  side at 8 threads. Their netlists and the databases of scan stitching, the
+  tree, the repair after it, global routing and detailed routing are byte for
+  byte equal, and the first ECO round read the same extracted slack in both
+  (-25.0 ps setup, +0.1 ps hold).
+
 What was not run
 ----------------
 
-- No stage after detailed placement was repeated, so the later stages'
-  repeatability at a fixed thread count is not shown here. The ECO stage's
-  rounds and the router run on 8 threads.
+- No stage after the first ECO round's extraction was repeated, so the ECO
+  rounds' and later stages' repeatability is not shown here.
 - Synthesis was not repeated on another machine.

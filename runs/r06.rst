@@ -44,11 +44,12 @@ round  extracted before repair (setup / hold)  tree changes and repair
 The resizer builds a changed net's buffer tree from its global route while
 incremental global routing is open, and this route did not reach the net's
 pins. The separate last ECO stage stopped on the same error earlier (commits
-d734330 to 0db9151); r04's three rounds did not meet it. Commit fc2e4c4 makes
+d734330 to 0db9151); r04's three rounds did not meet it. Commit fc2e4c4 made
 the rounds estimate changed nets by Steiner trees instead (``estimate_parasitics
--placement`` ahead of reading the SPEF, which still gives every unchanged net
+-placement`` ahead of reading the SPEF, which still gave every unchanged net
 its extracted wires: the same -28.4 / -10.1 ps and slew pin on r06's routed
-database).
+database), but run r08 then stopped in its first round with EST-0104, and the
+change was reverted (runs/r08.rst).
 
 Late clock branch
 -----------------

@@ -67,3 +67,5 @@ clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,12_repair,0.5,0.0,5.9,,,
 clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,13_global_route,-7.5,-18.4,9.5,0,,
 clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,14_detail_route,,,,,0,
 clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,15_eco,-32.8,,-10.6,,,
+eco-steiner-estimate-run,r08,fc2e4c4,14_detail_route,,,,,0,
+eco-steiner-estimate-run,r08,fc2e4c4,15_eco,-25.0,,0.1,,,
