@@ -69,3 +69,9 @@ clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,14_detail_route,,,,,0,
 clean-checkout-leaf-move-sorted-synthesis,r06,b3c5fb5,15_eco,-32.8,,-10.6,,,
 eco-steiner-estimate-run,r08,fc2e4c4,14_detail_route,,,,,0,
 eco-steiner-estimate-run,r08,fc2e4c4,15_eco,-25.0,,0.1,,,
+clean-checkout-gate-buffers,r07,de3b980,9_place_detail,14.9,0.0,,,,
+clean-checkout-gate-buffers,r07,de3b980,12_repair,0.6,0.0,5.9,,,
+clean-checkout-gate-buffers,r07,de3b980,13_global_route,-0.0,-0.0,1.0,0,,
+clean-checkout-gate-buffers,r07,de3b980,14_detail_route,,,,,0,
+clean-checkout-gate-buffers,r07,de3b980,15_eco,-19.1,,-3.3,,0,
+clean-checkout-gate-buffers,r07,de3b980,6_final_signoff,-14.5,-563.2,9.3,,0,

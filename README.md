@@ -10,91 +10,94 @@ bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
 release that withdraws the two-port 128x64: the duplicate window uses sixteen
 two-port 64x64 macros.
 
-![Routed layout, run r04](runs/routed.png)
+![Routed layout, run r07](runs/routed.png)
 
-The picture is the GDS of run r04, signal metals M2 to M7 only: the window
+The picture is the GDS of run r07, signal metals M2 to M7 only: the window
 row on the north edge, the table row on the south, and M8 and M9, which carry
 only the power grid, left out.
 
 ## Status
 
-The design is **signed off on run r04**: `signoff run --record` on its
-routed database said SIGNOFF PASS (27 checks passed; lock, frozen, antenna,
-rebuilt, levels, faults and record not applicable), and every one of our own
-checks passes. It is not yet a release: r04 was not built from a clean
-checkout, and no hand-off views were made from it.
+The design is **not signed off at this commit**. Its flow was last built by
+run r07 (runs/r07.rst), `make signoff` in a clean checkout of commit
+de3b980, whose stage inputs are those of this commit. `signoff run --record`
+read SIGNOFF FAIL: 24 checks passed, and slack, clocks and electrical failed.
 
-Run r04 (runs/r04.rst) is `make signoff` in a copy of run r03's build folder:
-make kept r03's stages up to detailed routing, whose inputs had not changed,
-and ran the ECO stage and everything after it, so every stage of its final
-database was built from inputs equal to those of commit eeb4d1d (and of every
-later commit up to this one). Its first sign-off run failed only on two
-pending rows that had nothing left under them; with the pending list empty
-(commit bbe12d3), `signoff run --record` ran again on the same database.
-Setup is met at every corner in both modes (+8.5 ps at SS), hold too (+8.9
-ps at SS), the worst clock pin reads 56.8 ps of slew at TT against 60, and
-slew, capacitance and port skew are met. Every one of our own checks passes:
-clock skew 50.1 / 43.9 / 41.7 ps at SS / TT / FF with the window subtree at
-18.1 / 22.5 / 27.7 ps, idle ratio 14.50%, SLVT share 18.13%, scan shift,
-four-state reset, the withdrawn-shape check and the counter proof.
+- Setup misses by 14.5 ps at SS (129 endpoints, the table command registers
+  of u_regs into u_regs.table_write_data); hold is met (+9.3 ps at FF).
+- Slew is over its limit at 22 pins, all loads of one wide net in
+  u_balancer (0.375 ns at SS against 0.32).
+- Two clock pins read 72.7 ps of slew at TT against 60.
+- Our clock skew check fails: 87.4 ps at SS against 80, window subtree 41.5
+  ps against 30. Our idle ratio check fails: 15.87% against 15% (0.807 mW
+  idle, against 0.725 in r04). Scan shift, four-state reset, the SLVT share
+  and the withdrawn-shape check pass.
+
+Each of these stands in signoff/pending with its figure.
+
+The only SIGNOFF PASS so far is run r04 (runs/r04.rst), `make signoff` at
+commit eeb4d1d in a copy of an earlier run's build folder, not a clean
+checkout. Its flow differs from this commit's in synthesis and the tree
+stage (below). A clean checkout of r04's own commit, run r05, was stopped
+after 91 minutes in the repair after the tree, which r04 had taken from an
+earlier run.
 
 Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
-setup by 8.0 ps and failed two of our own checks; its hand-off views were not
-rebuilt from r04. r04 is one run from a build folder that earlier runs had
-filled, not a clean checkout; see the open items.
+setup by 8.0 ps and failed two of our own checks; no hand-off views were
+built from a later run.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. r04's block holds 48,424 instances against the planned
-50,000: 35,364 from synthesis with scan (37,228 cells synthesized), 2,585
-clock tree cells, 868 delay cells on scan links, 784 hold delay cells, 3,660
-repair buffers, 5,140 taps and end caps and 23 macros, with 367,220 fillers
-apart.
+202.932 x 135.540 um. r07's block holds 49,048 instances against the planned
+50,000: 35,593 from synthesis with scan (37,542 cells synthesized, as
+sign-off counts them), 2,494 clock tree cells, 920 delay cells on scan
+links, 1,191 hold delay cells, 3,687 repair buffers, 5,140 taps and end caps
+and 23 macros, with 364,856 fillers apart.
 
-What changed since r01, each with its run (runs/b11.rst to b14.rst, r02.rst
-to r04.rst):
+What changed since r04 (runs/b16.rst, r05.rst to r08.rst):
 
-- The tree is balanced by pads against the median arrival, on placement
-  estimates in the tree stage and again on extracted wires in the ECO rounds;
-  wide leaves are split and each window macro has its own buffer (runs r02,
-  r03). Block skew went from 98.0 ps (r01) to 50.1 ps at SS (r04).
-- The ECO rounds size the window's clock buffers top-down to the window's
-  median (r03: window 19.1 / 23.7 / 28.3 ps against 39.0 / 33.3 / 31.8 in r02)
-  and split the scan enable's wide nets (r03: no slew pin over the limit,
-  against 34 to 46 in r02).
-- The ECO stage's first round moves leaf buffers that stand far from their
-  pins, the cause of every slow clock pin in r03 (r04: none over 60 ps,
-  against 43), and its third and last round repairs without changing the
-  tree (r04: setup +8.5 and hold +8.9 ps, against -6.3 and -2.3 in r03 after
-  a last round that changed it).
+- Synthesis sorts the design after each `splitnets`, so that one commit gives
+  one netlist (b16). Two clean checkouts of the back end (r07 and r08) then
+  gave byte-equal databases up to detailed routing; before, every run
+  started from its own netlist.
+- The tree stage moves leaf buffers to their pins, as the ECO stage did, and
+  moves each clock gate's only buffer to the gate when the tree builder has
+  left it more than 6 um away (r06: two u_tap gates drove 20 um wires, 186
+  ps of slew, and their flops came up to 107 ps late).
+- An attempt to keep the ECO rounds off stale global routes (r06 stopped on
+  RSZ-0074 in its third round) stopped r08 with EST-0104 and was taken out.
 
-| Target | Limit | Measured, run r04 (commit eeb4d1d) | Source |
+| Target | Limit | Measured, run r07 (commit de3b980) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | met, +8.5 ps (`u_regs.counter_index` into a counter's high part) | sign-off slack |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+189.3 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +8.9 / +10.6 / +9.1 ps | sign-off slack |
-| Slew and capacitance | Liberty limits | met at every corner in both modes | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | 50.1 / 43.9 / 41.7 ps, window subtree 18.1 / 22.5 / 27.7 ps | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | slew 56.8 ps at worst at TT against 60; port skew 21.2 ps at SS against 50 | sign-off clocks |
+| Setup at SS, func | WNS >= 0 | **open**: -14.5 ps at 129 endpoints (`u_regs.table_code` into `u_regs.table_write_data`) | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+181.0 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +12.2 / +10.2 / +9.3 ps | sign-off slack |
+| Slew and capacitance | Liberty limits | **open**: slew 0.375 ns at SS against 0.32 at 22 pins of one net; capacitance met | sign-off electrical |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | **open**: 87.4 / 75.9 / 67.9 ps, window subtree 41.5 / 35.9 / 32.9 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | **open**: slew 72.7 ps at TT against 60 at 2 pins; port skew met, 34.4 ps at SS against 50 | sign-off clocks |
 | Routing | no marker | none, no open, no short | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
-| Static IR drop | 3% per rail | 2.12% (14.9 mV) on VDD, 1.64% on VSS (estimate, macro power as specified) | sign-off ir |
-| Power, workload at TT | | 101.7 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 14.50% (0.725 of 5.002 mW, estimate) | `make check-idle_power` |
-| SLVT share | at most 32% | 18.13% of 43,261 cells | `make check-slvt_share` |
+| Static IR drop | 3% per rail | 2.13% (14.9 mV) on VDD, 1.64% on VSS (estimate, macro power as specified) | sign-off ir |
+| Power, workload at TT | | 101.8 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
+| Idle power ratio at TT | at most 15% | **open**: 15.87% (0.807 of 5.085 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 17.42% of 43,885 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
 | Scan shift through 16 chains, final netlist | every chain | 16 chains, 10,300 flops, no wrong bit | `make check-scan_shift` |
 | Four-state reset simulation | no unknown control output | none | `make check-four_state_reset` |
-| Counter read across the bit-31 carry | one sample | proved from any state that meets the invariants (run f01) | `make formal-counters` |
+| Counter read across the bit-31 carry | one sample | proved from any state that meets the invariants; both broken holding registers rejected | `make formal-counters` |
 | Signals on M1 to M7, power on M8 and M9 | | met | sign-off routing |
 | Coverage | 90% lines and branches | 100% and 100% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | sign-off mutants |
 | Gate-level runs on the synthesized and final netlists | every run | 24 of 24 | sign-off gatesim |
 | Equivalence, structure, crossings | pass | pass | sign-off |
+
+Run r04's figures, the one SIGNOFF PASS, are in runs/r04.rst: setup +8.5
+ps, hold +8.9 ps, clock-pin slew 56.8 ps, skew 50.1 / 43.9 / 41.7 ps with
+the window at 18.1 / 22.5 / 27.7 ps, idle ratio 14.50%.
 
 ## Layout of the repository
 
@@ -132,11 +135,12 @@ chain reorder and repair, global route with repair, detailed route, the ECO
 rounds on extracted wires, fill), runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
-formal-counters-bad`) and the instance report. Run r01 took about three
-hours on 8 threads. In run r03 the stages from scan stitching on took 5
-(tree), 10 (repair), 21 (global route) and 24 minutes (detailed route); r04's
-ECO stage, three rounds, took 81 minutes on seven cores, and each sign-off run
-about 20. Run r02's repair after the tree took 160 minutes.
+formal-counters-bad`) and the instance report. Run r07, from a clean
+checkout at 8 threads with another run beside it, took 37 minutes from
+synthesis to detailed routing, 78 minutes for the three ECO rounds, about 20
+for the sign-off run and about half an hour for our own checks. The repair
+after the tree took 4 to 10 minutes in most runs, but 160 minutes in r02, and
+r05 was stopped after 91 minutes in it.
 
 `make views` writes the hand-off views from the final database, and `make
 views-compare` reads them back and writes the comparison of run v01.
@@ -163,13 +167,13 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r04 reads 0.725 mW idle and 5.002
-   mW at load, 14.50% against 15%. It is an estimate, since the macros'
-   Liberty is an abstract.
+   window, with macro power left out. Run r07 reads 0.807 mW idle and 5.085
+   mW at load, 15.87% against 15% (r04: 0.725 and 5.002 mW, 14.50%). It is
+   an estimate, since the macros' Liberty is an abstract.
 
 ## Open items
 
-Run r04 closes the misses that r01 to r03 left; each took several attempts:
+Run r04 closed the misses that r01 to r03 left; each took several attempts:
 
 - Setup: ECO repair rounds on extracted wires (r01: -8.0 ps at 72
   endpoints); the ECO balance with a 10 ps margin (trial b12: +2.6 ps); the
@@ -190,33 +194,37 @@ Run r04 closes the misses that r01 to r03 left; each took several attempts:
 - Idle ratio: 15.07% in r01; 14.50% in r04, with idle power itself down to
   0.725 mW (r02: 0.738). Which change gave the drop was not separated.
 
+Run r07, the first clean-checkout run that reached sign-off, opened
+setup, slew, clock-pin slew and skew again (above); r04's figures were not
+repeated from a clean checkout.
+
 What is still open or weak:
 
-- r04 was built in a copy of r03's build folder, with stages from runs made
-  at earlier commits whose stage inputs were equal. No `make signoff` from a
-  clean checkout of this commit has been run, and synthesis is not
-  reproducible between runs (below), so a clean rebuild may land elsewhere.
-  The margins it leaves are thin: setup 8.5 ps, hold 8.9 ps, clock-pin slew
-  3.2 ps, window skew 2.3 ps at FF.
-- Release 1.0 and its hand-off views are r01's; no views were built from r04.
-- The tree stage still places the four slow leaves' buffers far from their
-  pins; only the ECO stage moves them. The same move in the tree stage ran in
-  trial b15 (52 leaves moved) and was taken out again so that r04 could keep
-  r03's tree.
-- The window trim judges the window at SS only; FF reads 27.7 ps against 30.
-- A last ECO stage after the ECO stage (repair on the routed block's
-  extraction, commits d734330 to 0db9151) stopped in OpenROAD three times on
-  r03's ECO database (RSZ-0074 on a six-pin net whose global route reached
-  one pin, with and without a fresh global route; a segmentation fault in the
-  global router's dirty-net callback during a pin swap) and is not in the
-  flow. Routing only the touched nets after a repair left 813,542 router
-  markers at 30% of the first pass (trial b14a), as in run b10.
-- Trial b14's repair-only stage, run without incremental global routing
-  open, left 0.355 ns of slew at a balancer pin after routing, because its
-  repair judged new nets without wires. The ECO stage's rounds repair with
-  incremental global routing open and met slew in r03 and r04.
-- The repair after the tree took 160 minutes in r02 and 10 in r03 with the
-  same 1,954 failing endpoints at its start; why r02's was slow is not known.
+- The misses of r07, each in signoff/pending: setup -14.5 ps and slew at 22
+  pins, both on wide nets (56 and 43 loads over about 35 x 35 um behind one
+  buffer) that the last ECO round's repair left or that the routing after it
+  undid; clock-pin slew at 2 pins; skew 87.4 ps and window 41.5 ps after two
+  routings that no balance followed. Worse after the first ECO round than
+  before it, setup fell from -25.0 to -37.3 ps in r07 and from -28.4 to -42.9
+  in r06; the cause is not known.
+- The tree builder places some cells on macros. A gate's buffer moved to its
+  gate before the legalization ended on the far side of the macro from it
+  (r06, r07); only the first ECO round's move, on the legal placement, mends
+  it. Legalizing before the moves is not yet done.
+- RSZ-0074 stopped r06's third ECO round, as it stopped the separate last ECO
+  stage on r03's database (commits d734330 to 0db9151). The Steiner estimate
+  that was to avoid it stopped r08 with EST-0104. Trial b17 (runs/b17.rst) repeats r06's ECO stage
+  with a setup repair that runs again without buffering after RSZ-0074.
+- The repair after the tree took 160 minutes in r02 and ran 91 minutes
+  without a first progress row in r05, against 4 to 10 minutes in r03, r06
+  and r07. r05's stack samples were all in repair_timing's required-time
+  updates after moves and undos; which netlists do this is not known.
+- Release 1.0 and its hand-off views are r01's; no views were built from a
+  later run.
+- The window trim judges the window at SS only.
+- Routing only the touched nets after a repair left 813,542 router markers
+  at 30% of the first pass (trial b14a), as in run b10, so every ECO round
+  routes every signal net again, clock nets included.
 - After the router has run in an OpenROAD session, deleting an instance made
   the next global route stop with a segmentation fault (trial b11b). The ECO
   stage therefore takes pads out only in its first round; the fault itself
@@ -224,8 +232,8 @@ What is still open or weak:
 - The timing models' early clock to output follows the latest path, up to
   116 ps late, so hold at the chip's capturing flops is judged on the netlist
   and SPEF (doc/integration.rst).
-- Two runs of the same synthesis inputs gave different netlists (runs/b10.rst),
-  so a repeat of `make signoff` does not reproduce these figures exactly.
+- The stages after the first ECO round's extraction were not repeated from a
+  second checkout, so their repeatability is not shown (runs/b16.rst).
 - Two mutants in the counters' shared high-part incrementer survive the bench.
   The counter proof fails on both of them (run f01), but the proof does not
   count for the mutant check.
