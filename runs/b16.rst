@@ -41,6 +41,8 @@ What was run
 What was not run
 ----------------
 
-- No stage after the first ECO round's extraction was repeated, so the ECO
-  rounds' and later stages' repeatability is not shown here.
+- The ECO stage was repeated on one database: trial b17 ran r06's ECO stage
+  again on r06's routed database, and every round read r06's figures up to
+  the same RSZ-0074 (runs/b17.rst). No stage after a complete ECO stage was
+  repeated.
 - Synthesis was not repeated on another machine.

@@ -204,17 +204,20 @@ What is still open or weak:
   pins, both on wide nets (56 and 43 loads over about 35 x 35 um behind one
   buffer) that the last ECO round's repair left or that the routing after it
   undid; clock-pin slew at 2 pins; skew 87.4 ps and window 41.5 ps after two
-  routings that no balance followed. Worse after the first ECO round than
-  before it, setup fell from -25.0 to -37.3 ps in r07 and from -28.4 to -42.9
-  in r06; the cause is not known.
-- The tree builder places some cells on macros. A gate's buffer moved to its
-  gate before the legalization ended on the far side of the macro from it
-  (r06, r07); only the first ECO round's move, on the legal placement, mends
-  it. Legalizing before the moves is not yet done.
-- RSZ-0074 stopped r06's third ECO round, as it stopped the separate last ECO
-  stage on r03's database (commits d734330 to 0db9151). The Steiner estimate
-  that was to avoid it stopped r08 with EST-0104. Trial b17 (runs/b17.rst) repeats r06's ECO stage
-  with a setup repair that runs again without buffering after RSZ-0074.
+  routings that no balance followed. Setup before repair was worse at the
+  second ECO round than at the first (-37.3 against -25.0 ps in r07, -42.9
+  against -28.4 in r06); the cause is not known.
+- The tree builder places some cells on macros. In r06 and r07 a gate's
+  buffer, moved to its gate before the gate had been legalized, ended on the
+  other side of a macro from it, 19 um away; only the first ECO round's
+  move, on the legal placement, mended it. Legalizing before the moves is not
+  yet done.
+- RSZ-0074 stopped r06's third ECO round (r07's three rounds did not meet
+  it), as it stopped the separate last ECO stage on r03's database (commits
+  d734330 to 0db9151). The Steiner estimate that was to avoid it stopped r08
+  with EST-0104. Trial b17 repeated r06's ECO stage exactly, up to the same
+  error on the same pin, and a setup repair run again without buffering
+  after it stopped on the same net (runs/b17.rst).
 - The repair after the tree took 160 minutes in r02 and ran 91 minutes
   without a first progress row in r05, against 4 to 10 minutes in r03, r06
   and r07. r05's stack samples were all in repair_timing's required-time
@@ -232,8 +235,8 @@ What is still open or weak:
 - The timing models' early clock to output follows the latest path, up to
   116 ps late, so hold at the chip's capturing flops is judged on the netlist
   and SPEF (doc/integration.rst).
-- The stages after the first ECO round's extraction were not repeated from a
-  second checkout, so their repeatability is not shown (runs/b16.rst).
+- No stage after a complete ECO stage was repeated, so the repeatability of
+  the final stage and the GDS is not shown (runs/b16.rst, b17.rst).
 - Two mutants in the counters' shared high-part incrementer survive the bench.
   The counter proof fails on both of them (run f01), but the proof does not
   count for the mutant check.
