@@ -54,7 +54,7 @@ sign-off counts them), 2,494 clock tree cells, 920 delay cells on scan
 links, 1,191 hold delay cells, 3,687 repair buffers, 5,140 taps and end caps
 and 23 macros, with 364,856 fillers apart.
 
-What changed since r04 (runs/b16.rst, r05.rst to r08.rst):
+What changed since r04 (runs/b16.rst to b18.rst, r05.rst to r08.rst):
 
 - Synthesis sorts the design after each `splitnets`, so that one commit gives
   one netlist (b16). Two clean checkouts of the back end (r07 and r08) then
@@ -218,6 +218,10 @@ What is still open or weak:
   with EST-0104. Trial b17 repeated r06's ECO stage exactly, up to the same
   error on the same pin, and a setup repair run again without buffering
   after it stopped on the same net (runs/b17.rst).
+- A fourth, repair-only round on r07's ECO database (trial b18) repaired
+  setup to +10.2 ps on its extraction and then stopped at the end of the
+  incremental global route with GRT-0116 (congestion), so whether more
+  rounds close r07's misses is not known.
 - The repair after the tree took 160 minutes in r02 and ran 91 minutes
   without a first progress row in r05, against 4 to 10 minutes in r03, r06
   and r07. r05's stack samples were all in repair_timing's required-time
