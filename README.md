@@ -38,9 +38,9 @@ Each of these stands in signoff/pending with its figure.
 The only SIGNOFF PASS so far is run r04 (runs/r04.rst), `make signoff` at
 commit eeb4d1d in a copy of an earlier run's build folder, not a clean
 checkout. Its flow differs from this commit's in synthesis and the tree
-stage (below). A clean checkout of r04's own commit, run r05, was stopped
-after 91 minutes in the repair after the tree, which r04 had taken from an
-earlier run.
+stage (below). Run r05, a clean checkout of c29a22b, whose stage inputs
+are r04's, was stopped after 91 minutes in the repair after the tree, a
+stage that r04 had taken from an earlier run.
 
 Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
 setup by 8.0 ps and failed two of our own checks; no hand-off views were
