@@ -10,7 +10,12 @@ set cts_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
 set cts_pad_delay_ps 24                   ;# one BUFx12 in a padding chain, at SS
-set cts_leaf_span 40                      ;# um, half perimeter of a leaf's register pins
+# A leaf's register pins over more than cts_leaf_span (half perimeter of
+# their box) are split. Run r07 had 40: its two clock-pin slew misses (72.7 ps
+# at TT) sat on a leaf of three pins over 38.8 um, one of them 37 um from the
+# buffer (clock_split_14); on its tree stage's database six leaves spread over
+# 35 to 40 um.
+set cts_leaf_span 35                      ;# um
 set cts_leaf_distance 15                  ;# um, x plus y from a leaf buffer to its pins' centre
 set cts_gate_distance 6                   ;# um, x plus y from a clock gate to its only buffer
 # Balance groups: a scope on instance names and the band either side of the
@@ -26,6 +31,11 @@ set window_channels 4                     ;# channel w holds word w of every ban
 set hold_margin 10
 set eco_slew_margin 10                    ;# percent, on extracted wires before the reroute
 set eco_setup_margin 10                   ;# ps, on extracted wires before the reroute
+# The repair-only rounds of the ECO stage: the full reroute after run r07's
+# repair-only round took setup from +10 to -14.5 ps, and one pin from within
+# the 10% slew margin to 0.375 ns against 0.32 (flow/scripts/eco.tcl).
+set eco_last_setup_margin 25              ;# ps
+set eco_last_slew_margin 20               ;# percent
 
 # ROUTING
 set route_signal_layers {M2 M7}

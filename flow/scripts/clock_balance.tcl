@@ -196,6 +196,19 @@ proc split_wide_leaves {root_net span_um report} {
     return $split
 }
 
+# An instance more than distance_um (x plus y) from the point x y (database
+# units) moves there. Returns the distance in um if it moved, else "".
+proc move_if_far {inst x y distance_um} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    lassign [$inst getLocation] inst_x inst_y
+    set distance [expr {(abs($x - $inst_x) + abs($y - $inst_y)) / double($dbu)}]
+    if {$distance <= $distance_um} {
+        return ""
+    }
+    $inst setLocation $x $y
+    return $distance
+}
+
 # LEAF PLACE
 # A leaf buffer more than distance_um (x plus y) from the centre of its
 # register pins moves to that centre. In run r03 the pins over 60 ps at TT
@@ -208,18 +221,13 @@ proc split_wide_leaves {root_net span_um report} {
 # its first round, on the routed placement. The tree stage of a trial (b15, on
 # r03's scan-chained database) moved 52 leaves of clk, these four among them.
 proc center_leaves {root_net distance_um report} {
-    global block
-    set dbu [$block getDefUnits]
     set moved 0
     foreach net [clock_nets_below $root_net] {
         set sinks [leaf_pins $net]
         if {![llength $sinks]} continue
         set driver [driver_of $net]
-        lassign [centroid $sinks] x y
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
-        if {$distance <= $distance_um} continue
-        $driver setLocation $x $y
+        set distance [move_if_far $driver {*}[centroid $sinks] $distance_um]
+        if {$distance eq ""} continue
         puts $report [format "moved %-44s %3d pins, %5.1f um to their centre" [$driver getName] [llength $sinks] $distance]
         incr moved
     }
@@ -237,8 +245,6 @@ proc center_leaves {root_net distance_um report} {
 # block's median; the other 264 gates' loads stood 2 to 4 um away, with 12 to
 # 36 ps of slew. Returns the number moved.
 proc move_gate_buffers {root_net distance_um report} {
-    global block
-    set dbu [$block getDefUnits]
     set moved 0
     foreach net [clock_nets_below $root_net] {
         set gate [driver_of $net]
@@ -249,11 +255,8 @@ proc move_gate_buffers {root_net distance_um report} {
         }]
         if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} continue
         set buffer [lindex $loads 0]
-        lassign [$gate getLocation] x y
-        lassign [$buffer getLocation] buffer_x buffer_y
-        set distance [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu)}]
-        if {$distance <= $distance_um} continue
-        $buffer setLocation $x $y
+        set distance [move_if_far $buffer {*}[$gate getLocation] $distance_um]
+        if {$distance eq ""} continue
         puts $report [format "moved %-44s %5.1f um to its gate %s" [$buffer getName] $distance [$gate getName]]
         incr moved
     }

@@ -60,6 +60,15 @@ clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
 
+# TREE LEGALIZE
+# The tree's cells are legalized before the leaf and gate moves below, so
+# that those moves start from legal places. The tree builder left
+# u_tap.g_entry[2]'s clock gate on macro u_vlan_ram1 (a replay of the tree
+# stage of run r07's commit with the places printed); the gate-buffer move
+# put the buffer on the macro too, and the one legalization after both moves
+# pushed gate and buffer to the macro's two sides, 19 um apart.
+detailed_placement
+
 # LEAF SPLIT
 set split_report [open $build_dir/reports/clock_balance.txt w]
 foreach name $clock_port_nets {

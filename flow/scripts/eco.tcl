@@ -62,7 +62,7 @@ proc touched_nets {snapshot} {
 # made. The stage ends when a round changes nothing. Run b09 repaired once and
 # routed every signal net again after it, so its last slack and slew figures
 # came from wires that no repair had seen.
-set eco_rounds 3
+set eco_rounds 4
 
 # The last round repairs only and leaves the tree as it is. Run r03 changed
 # the tree in its last round (pads and resized buffers, whose new nets had no
@@ -71,7 +71,12 @@ set eco_rounds 3
 # at u_regs.counter_read, +10 to -2.3 ps at four chain links). A repair-only
 # round on trial b13's routed block (trial b14) lost 3.1 ps of setup (+12.8 to
 # +9.7) and 1.3 ps of hold (+10.1 to +8.8) to the routing after it.
-set tree_rounds [expr {$eco_rounds - 1}]
+# Two rounds change the tree and two only repair. In run r07 (two tree rounds
+# and one repair-only round) the full reroute after each round moved the worst
+# setup slack from the repair's +10 ps to -37.3, -19.1 and -14.5 ps, and the
+# repair-only round lost the least. The repair-only rounds repair with the
+# wider margins eco_last_setup_margin and eco_last_slew_margin.
+set tree_rounds 2
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     # The kit has one set of extraction rules, which serves both corners.
@@ -129,13 +134,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # this repair judges: run r01 left 4 to 19 pins up to 0.35 ns at sign-off
     # after a repair without one.
     # The scan enable's last nets are then split by span (flow/scripts/eco_trim.tcl).
+    if {$round <= $tree_rounds} {
+        set setup_margin $eco_setup_margin
+        set slew_margin $eco_slew_margin
+    } else {
+        set setup_margin $eco_last_setup_margin
+        set slew_margin $eco_last_slew_margin
+    }
+    puts "round $round margins: setup $setup_margin ps, slew and load $slew_margin%"
     unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set split_report [open $build_dir/reports/eco_enable_split_$round.txt w]
     puts $split_report "scan enable nets split: [split_enable_nets scan_en $split_report]"
     close $split_report
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    # Run r06 stopped in its third round's setup repair with RSZ-0074 (a net
+    # whose global route reached 1 of its 8 pins), and a retry without
+    # buffering stopped on the same net (trial b17). Such an error now ends
+    # the round's setup repair, not the stage; it is printed and the round goes
+    # on with the changes made before it.
+    if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
+        puts "round $round: setup repair stopped: $message"
+    }
     repair_functional_hold
     repair_scan_hold eco_hold_$round
     detailed_placement
@@ -143,7 +163,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set touched [touched_nets $snapshot]
     puts [format "round %d: %d instances added, %d routed nets touched" $round \
         [expr {[llength [$block getInsts]] - $instances}] [llength $touched]]
-    global_route -end_incremental
+    # The incremental global route may end with congestion, which the
+    # detailed router then resolves: a repair-only round on run r07's ECO
+    # database stopped there with GRT-0116 (trial b18) and, with
+    # -allow_congestion, went on with warning GRT-0115 (trial b19).
+    global_route -end_incremental -allow_congestion
     global_connect
     if {![llength $touched] && [llength [$block getInsts]] == $instances} {
         puts "round $round changed nothing"
@@ -154,7 +178,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Every signal wire is taken up and the block is routed again on the
     # global routes. Taking up only the touched nets (1,531 nets and 467 new
     # cells on the routed database of run b09) left 904,688 markers at 30% of
-    # the router's first pass and 1,972,335 at 80%.
+    # the router's first pass and 1,972,335 at 80%. Trial b19 took up the 36
+    # nets that a repair-only round touched on run r07's ECO database: the
+    # track assignment took up the guides of every net, and the first pass
+    # read 905,209 markers at 30% again.
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
