@@ -9,7 +9,17 @@ set sync_first_pattern {*sync.first*}
 set cts_buffer BUFx12_ASAP7_75t_L
 set cts_cluster_size 20
 set cts_cluster_diameter 40
-set cts_pad_delay_ps 24                   ;# one BUFx12 in a padding chain, at SS
+# Delay pads: the balance's clock_pad_* and the tree builder's delaybuf_*
+# that drive one load. In run r07's idle window at TT the 154 pads, all
+# BUFx12, drew 280 of the 550 uW of clock power; the clock drew 470 uW in
+# run r04, whose pads and leaf splits drew 2 uW in idle against r07's 46.
+# Swapped to BUFx4 on r07's routed block, with its wires, the idle clock
+# power read 377 uW, and a pad's delay at SS rose from 26.4 to 31.9 ps
+# (medians), and the largest output slew from 36.7 to 85.3 ps. BUFx2 read
+# 336 uW, with output slews up to 157 ps. The tree builder's delay buffers
+# that drive more than one load stay BUFx12.
+set cts_pad_buffer BUFx4_ASAP7_75t_L
+set cts_pad_delay_ps 29                   ;# one pad in a padding chain, at SS
 # A leaf's register pins over more than cts_leaf_span (half perimeter of
 # their box) are split. Run r07 had 40: its two clock-pin slew misses (72.7 ps
 # at TT) sat on a leaf of three pins over 38.8 um, one of them 37 um from the

@@ -291,7 +291,7 @@ proc remove_pad {inst} {
 
 # Pads inserted ahead of a tree cell's clock input, beside the cell.
 proc insert_pads {inst count} {
-    global block cts_buffer
+    global block cts_pad_buffer
     # Numbers go on from the highest pad in the database.
     if {![info exists ::clock_pad_count]} {
         set ::clock_pad_count 0
@@ -301,7 +301,7 @@ proc insert_pads {inst count} {
             }
         }
     }
-    set master [[ord::get_db] findMaster $cts_buffer]
+    set master [[ord::get_db] findMaster $cts_pad_buffer]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         set input [clock_input $inst]

@@ -60,6 +60,19 @@ clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets -apply_ndr none
 
+# DELAY PADS
+# The tree builder's delay buffers that drive one load become the pad master
+# (cts_pad_buffer in flow/backend.tcl), as the balance's own pads are.
+set pad_master [[ord::get_db] findMaster $cts_pad_buffer]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    if {[[[$inst findITerm Y] getNet] getITermCount] != 2} continue
+    $inst swapMaster $pad_master
+    incr swapped
+}
+puts "delay buffers made [$pad_master getName]: $swapped"
+
 # TREE LEGALIZE
 # The tree's cells are legalized before the leaf and gate moves below, so
 # that those moves start from legal places. The tree builder left
