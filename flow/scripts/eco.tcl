@@ -36,6 +36,25 @@ proc placement_snapshot {} {
     return $snapshot
 }
 
+# PARASITICS FOR THE REPAIRS
+# The resizer drops the extracted parasitics of each net that it changes (a
+# resized driver, swapped pins, a buffer), and with no estimate loaded it
+# times such a net by wire load models, of which the kit has none (warning
+# EST-0027). In run r09's last round, 17 resized cells and 34 pin swaps took
+# setup from -28.3 to +25.3 ps on the round's extraction, and sign-off read
+# -15.0 ps on the rerouted block; each of its rounds lost 40 to 57 ps between
+# its repair and the next extraction. Here the placement estimate is made for
+# every net and the extraction read over it, so that a net that the resizer
+# changes is estimated again from its placement, and a net that the round
+# created is estimated. An edit made outside the resizer after the estimate
+# stops the next repair with EST-0104 (run r08), so the estimate follows the
+# tree and enable edits and comes ahead of the repairs after them.
+proc load_parasitics {spef} {
+    estimate_parasitics -placement
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
+
 # Routed nets whose pins changed or whose cells were moved or resized.
 proc touched_nets {snapshot} {
     set touched {}
@@ -143,10 +162,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts "round $round margins: setup $setup_margin ps, slew and load $slew_margin%"
     unset_case_analysis [get_ports scan_en]
+    load_parasitics $build_dir/eco_$round.spef
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
     set split_report [open $build_dir/reports/eco_enable_split_$round.txt w]
-    puts $split_report "scan enable nets split: [split_enable_nets scan_en $split_report]"
+    set split [split_enable_nets scan_en $split_report]
+    puts $split_report "scan enable nets split: $split"
     close $split_report
+    if {$split} {
+        load_parasitics $build_dir/eco_$round.spef
+    }
     set_case_analysis 0 [get_ports scan_en]
     # Run r06 stopped in its third round's setup repair with RSZ-0074 (a net
     # whose global route reached 1 of its 8 pins), and a retry without
