@@ -35,5 +35,5 @@ which r09's rounds left at +0.3 ps, came out at +10.0, its margin. The
 estimate removes part of the loss; the rest comes with the full reroute,
 which this trial did not separate (clock nets are routed again too, and the
 worst path's launch and capture share only the port's first buffer).
-Commit 6c3f1d5 carries the change into the ECO stage; no run from a clean
-checkout has used it yet.
+The commit that records this trial carries the change into the ECO stage;
+no run from a clean checkout has used it yet.
