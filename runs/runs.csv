@@ -79,3 +79,4 @@ eco-retry-after-rsz0074-trial,b17,b3c5fb5,15_eco,-32.8,,-10.6,,,
 eco-fourth-round-trial,b18,de3b980,15_eco,-14.5,,9.3,,,
 eco-touched-only-route-trial,b19,de3b980,15_eco,-14.5,,9.3,,,
 eco-placement-estimate-trial,b20,3899634,15_eco,-8.3,,10.0,,0,
+dummy-loads-follow-trial,b22,f980b03,11_cts,,,,,,

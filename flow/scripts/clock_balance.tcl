@@ -102,6 +102,22 @@ proc is_dummy_load {inst} {
     string match clkload* [$inst getName]
 }
 
+# The dummy loads of a net go to its driver. A dummy load stands for wire
+# that the tree builder expected; left behind when the leaf split or move
+# takes its buffer away, it adds its own long wire. In run r09 the leaf move
+# took clkbuf_3_7__f_u_tap.g_entry[10].entry_clock 31.5 um to its pins and
+# left clkload208 34 um from it; two of its flops read 60.6 ps of clock-pin
+# slew at TT, against 60.
+proc follow_dummy_loads {net} {
+    set driver [driver_of $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[is_dummy_load $inst]} {
+            $inst setLocation {*}[$driver getLocation]
+        }
+    }
+}
+
 # LEAVES
 # The register clock pins of a leaf net: a net that a buffer drives and whose
 # loads, the tree builder's dummy loads apart, are all register clock pins
@@ -163,9 +179,10 @@ proc clone_buffer {master input_net name net_name loads} {
 # perimeter of their box) is cloned: a copy on the same input drives the half
 # of the pins on one side of the median along the box's longer side, and the
 # original keeps the other half, each moved to its half's centre. The pins keep
-# their depth in the tree, and a dummy load stays with the original. Run r01
-# had clock-pin slews up to 115 ps at TT on leaves spread over 34 x 49 um; in
-# run r02 the worst of them was left whole, since it also held a dummy load.
+# their depth in the tree, and a dummy load stays with the original and goes
+# with it. Run r01 had clock-pin slews up to 115 ps at TT on leaves spread
+# over 34 x 49 um; in run r02 the worst of them was left whole, since it also
+# held a dummy load.
 proc split_wide_leaves {root_net span_um report} {
     global block
     if {![info exists ::clock_split_count]} {
@@ -187,6 +204,7 @@ proc split_wide_leaves {root_net span_um report} {
             clock_split_$number clock_split_net_$number $moved]
         $clone_net setSigType CLOCK
         $driver setLocation {*}[centroid $kept]
+        follow_dummy_loads $net
         puts $report [format "split %-44s %3d pins over %5.1f x %5.1f um" [$driver getName] [llength $sinks] \
             [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
         incr split
@@ -216,7 +234,8 @@ proc move_if_far {inst x y distance_um} {
 # whose pins sat in boxes of 2 x 11 to 11 x 14 um, 40 um or more from their
 # buffers (for example clkbuf_3_2__f_u_flow.e4_clock at y = 50 um over pins at
 # y = 5 to 18 um): the buffers left 17 ps of slew, and the wire to the pins
-# gave 66 to 89 ps. Dummy loads stay where they are. Returns the number moved.
+# gave 66 to 89 ps. Dummy loads go with their buffers. Returns the number
+# moved.
 # The tree stage moves them after the leaf split, and the ECO stage again in
 # its first round, on the routed placement. The tree stage of a trial (b15, on
 # r03's scan-chained database) moved 52 leaves of clk, these four among them.
@@ -228,6 +247,7 @@ proc center_leaves {root_net distance_um report} {
         set driver [driver_of $net]
         set distance [move_if_far $driver {*}[centroid $sinks] $distance_um]
         if {$distance eq ""} continue
+        follow_dummy_loads $net
         puts $report [format "moved %-44s %3d pins, %5.1f um to their centre" [$driver getName] [llength $sinks] $distance]
         incr moved
     }
