@@ -80,3 +80,14 @@ eco-fourth-round-trial,b18,de3b980,15_eco,-14.5,,9.3,,,
 eco-touched-only-route-trial,b19,de3b980,15_eco,-14.5,,9.3,,,
 eco-placement-estimate-trial,b20,3899634,15_eco,-8.3,,10.0,,0,
 dummy-loads-follow-trial,b22,f980b03,11_cts,,,,,,
+clean-checkout-four-eco-rounds,r09,3899634,9_place_detail,14.9,0.0,,,,
+clean-checkout-four-eco-rounds,r09,3899634,12_repair,0.8,0.0,9.2,,,
+clean-checkout-four-eco-rounds,r09,3899634,13_global_route,-1.4,-2.7,9.3,,,
+clean-checkout-four-eco-rounds,r09,3899634,15_eco,-28.3,,4.2,,0,
+clean-checkout-four-eco-rounds,r09,3899634,6_final_signoff,-15.0,-241.0,0.3,,0,
+clean-checkout-three-eco-rounds-stopped,r10,cd67aca,11_cts,,,,,,
+clean-checkout-bufx4-pads,r11,1460d7b,9_place_detail,14.9,0.0,,,,
+clean-checkout-bufx4-pads,r11,1460d7b,12_repair,-0.1,-0.1,9.2,,,
+clean-checkout-bufx4-pads,r11,1460d7b,13_global_route,0.8,0.0,-14.9,,,
+clean-checkout-bufx4-pads,r11,1460d7b,15_eco,-16.5,,8.7,,0,
+clean-checkout-bufx4-pads,r11,1460d7b,6_final_signoff,-24.6,-753.5,-1.1,,0,

@@ -10,37 +10,38 @@ bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
 release that withdraws the two-port 128x64: the duplicate window uses sixteen
 two-port 64x64 macros.
 
-![Routed layout, run r07](runs/routed.png)
+![Routed layout, run r11](runs/routed.png)
 
-The picture is the GDS of run r07, signal metals M2 to M7 only: the window
+The picture is the GDS of run r11, signal metals M2 to M7 only: the window
 row on the north edge, the table row on the south, and M8 and M9, which carry
 only the power grid, left out.
 
 ## Status
 
-The design is **not signed off at this commit**. Its flow was last built by
-run r07 (runs/r07.rst), `make signoff` in a clean checkout of commit
-de3b980, whose stage inputs are those of this commit. `signoff run --record`
-read SIGNOFF FAIL: 24 checks passed, and slack, clocks and electrical failed.
+The design is **not signed off at this commit**. Two runs of `make signoff`
+from clean checkouts finished in this round of work:
 
-- Setup misses by 14.5 ps at SS (129 endpoints, the table command registers
-  of u_regs into u_regs.table_write_data); hold is met (+9.3 ps at FF).
-- Slew is over its limit at 22 pins, all loads of one wide net in
-  u_balancer (0.375 ns at SS against 0.32).
-- Two clock pins read 72.7 ps of slew at TT against 60.
-- Our clock skew check fails: 87.4 ps at SS against 80, window subtree 41.5
-  ps against 30. Our idle ratio check fails: 15.87% against 15% (0.807 mW
-  idle, against 0.725 in r04). Scan shift, four-state reset, the SLVT share
-  and the withdrawn-shape check pass.
+- run r09 (runs/r09.rst), commit 3899634: SIGNOFF FAIL. Setup misses by 15.0
+  ps at SS (60 endpoints); hold is met (+0.3 ps at FF); slew is met at every
+  pin (the check fails only because its pending row from r07 covered
+  nothing); one clock pin reads 60.6 ps of slew at TT against 60. Our skew
+  check meets the block's 80 ps (59.8 ps at SS) and misses the window's 30
+  (36.6 ps); the idle ratio fails (15.93%).
+- run r11 (runs/r11.rst), commit 1460d7b, r09's flow with BUFx4 delay pads:
+  SIGNOFF OPEN, every miss in signoff/pending. Setup misses by 24.6 ps (85
+  endpoints), hold by 1.1 ps at one FF endpoint, slew by 11 ps at 11 pins of
+  one net, clock-pin slew at 2 pins (61.2 ps). Our skew check misses (83.9
+  ps, window 33.6 ps); the idle ratio passes (13.01%).
 
-Each of these stands in signoff/pending with its figure.
+The table gives r11's figures, since its flow is the nearest to this
+commit's. This commit's flow is r11's with two changes that no run from a
+clean checkout has used yet: the ECO stage reads the placement estimate
+under each round's extraction (trial b20), and the tree stage moves dummy
+loads with their leaf buffers (trial b22).
 
 The only SIGNOFF PASS so far is run r04 (runs/r04.rst), `make signoff` at
 commit eeb4d1d in a copy of an earlier run's build folder, not a clean
-checkout. Its flow differs from this commit's in synthesis and the tree
-stage (below). Run r05, a clean checkout of c29a22b, whose stage inputs
-are r04's, was stopped after 91 minutes in the repair after the tree, a
-stage that r04 had taken from an earlier run.
+checkout, with an earlier flow (below).
 
 Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
 setup by 8.0 ps and failed two of our own checks; no hand-off views were
@@ -48,41 +49,47 @@ built from a later run.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. r07's block holds 49,048 instances against the planned
+202.932 x 135.540 um. r11's block holds 49,028 instances against the planned
 50,000: 35,593 from synthesis with scan (37,542 cells synthesized, as
-sign-off counts them), 2,494 clock tree cells, 920 delay cells on scan
-links, 1,191 hold delay cells, 3,687 repair buffers, 5,140 taps and end caps
-and 23 macros, with 364,856 fillers apart.
+sign-off counts them), 2,652 clock tree cells, 924 delay cells on scan
+links, 979 hold delay cells, 3,717 repair buffers, 5,140 taps and end caps
+and 23 macros, with 365,274 fillers apart.
 
-What changed since r04 (runs/b16.rst to b18.rst, r05.rst to r08.rst):
+What changed since r07 (runs/r09.rst to r11.rst, b19.rst to b22.rst):
 
-- Synthesis sorts the design after each `splitnets`, so that one commit gives
-  one netlist (b16). Two clean checkouts of the back end (r07 and r08) then
-  gave byte-equal databases up to detailed routing; before, every run
-  started from its own netlist.
-- The tree stage moves leaf buffers to their pins, as the ECO stage did, and
-  moves each clock gate's only buffer to the gate when the tree builder has
-  left it more than 6 um away (r06: two u_tap gates drove 20 um wires, 186
-  ps of slew, and their flops came up to 107 ps late).
-- An attempt to keep the ECO rounds off stale global routes (r06 stopped on
-  RSZ-0074 in its third round) stopped r08 with EST-0104 and was taken out.
+- The tree stage legalizes the tree builder's cells before the leaf and
+  gate-buffer moves, splits leaves over 35 um (40 before; r07's two slow
+  clock pins sat on a leaf over 38.8 um), and, from 1cf6b2b, moves dummy
+  loads with their buffers (trial b22: 155 of 809 stood over 10 um away, up
+  to 68 um).
+- The clock tree's delay pads are BUFx4 (1460d7b). In r07's idle window the
+  154 BUFx12 pads drew 280 of 550 uW of clock power; r11's idle ratio is
+  13.01% against r09's 15.93%.
+- The ECO stage has four rounds, two that change the tree and two that only
+  repair, with 25 ps and 20% margins, and ends its incremental global routes
+  with `-allow_congestion` (trials b18, b19). r09 and r11 showed that each
+  round loses 40 to 57 ps of setup between its repair and the next
+  extraction: the resizer timed every net it changed with no wire (warning
+  EST-0027). From fa61130 each round reads the placement estimate under its
+  extraction before repairing; trial b20 then lost 33 ps, and hold held at
+  its margin (+10.0 ps against +0.3).
 
-| Target | Limit | Measured, run r07 (commit de3b980) | Source |
+| Target | Limit | Measured, run r11 (commit 1460d7b) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | **open**: -14.5 ps at 129 endpoints (`u_regs.table_code` into `u_regs.table_write_data`) | sign-off slack |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+181.0 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +12.2 / +10.2 / +9.3 ps | sign-off slack |
-| Slew and capacitance | Liberty limits | **open**: slew 0.375 ns at SS against 0.32 at 22 pins of one net; capacitance met | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | **open**: 87.4 / 75.9 / 67.9 ps, window subtree 41.5 / 35.9 / 32.9 ps | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | **open**: slew 72.7 ps at TT against 60 at 2 pins; port skew met, 34.4 ps at SS against 50 | sign-off clocks |
+| Setup at SS, func | WNS >= 0 | **open**: -24.6 ps at 85 endpoints (`u_regs.counter_index[1]` into `u_counters`); r09: -15.0 ps at 60 | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+175.1 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | **open**: -1.1 ps at FF at one endpoint; +17.3 / +12.1 ps at SS / TT; r09: met, +0.3 ps at FF | sign-off slack |
+| Slew and capacitance | Liberty limits | **open**: slew 0.331 ns at FF against 0.32 at 11 pins of one net; capacitance met; r09: met | sign-off electrical |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | **open**: 83.9 / 78.2 / 77.2 ps, window 33.6 / 30.9 / 30.1 ps; r09: 59.8 / 56.4 / 57.7 ps, window 36.6 / 33.7 / 32.7 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | **open**: slew 61.2 ps at TT against 60 at 2 pins; port skew met, 40.9 ps at SS against 50; r09: 60.6 ps at 1 pin | sign-off clocks |
 | Routing | no marker | none, no open, no short | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
-| Static IR drop | 3% per rail | 2.13% (14.9 mV) on VDD, 1.64% on VSS (estimate, macro power as specified) | sign-off ir |
-| Power, workload at TT | | 101.8 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | **open**: 15.87% (0.807 of 5.085 mW, estimate) | `make check-idle_power` |
-| SLVT share | at most 32% | 17.42% of 43,885 cells | `make check-slvt_share` |
+| Static IR drop | 3% per rail | 2.12% (14.9 mV) at worst (estimate, macro power as specified) | sign-off ir |
+| Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.12 mW in the clock (r09: 2.45) (estimate) | sign-off power |
+| Idle power ratio at TT | at most 15% | 13.01% (0.627 of 4.821 mW, estimate); r09: 15.93% | `make check-idle_power` |
+| SLVT share | at most 32% | 17.53% of 43,865 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
@@ -135,10 +142,10 @@ chain reorder and repair, global route with repair, detailed route, the ECO
 rounds on extracted wires, fill), runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
-formal-counters-bad`) and the instance report. Run r07, from a clean
-checkout at 8 threads with another run beside it, took 37 minutes from
-synthesis to detailed routing, 78 minutes for the three ECO rounds, about 20
-for the sign-off run and about half an hour for our own checks. The repair
+formal-counters-bad`) and the instance report. Run r09, from a clean
+checkout at 8 threads with another run beside it, took 40 minutes from
+synthesis to detailed routing, 109 minutes for the four ECO rounds, 20 for
+the sign-off run and about 20 for our own checks. The repair
 after the tree took 4 to 10 minutes in most runs, but 160 minutes in r02, and
 r05 was stopped after 91 minutes in it.
 
@@ -167,9 +174,9 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r07 reads 0.807 mW idle and 5.085
-   mW at load, 15.87% against 15% (r04: 0.725 and 5.002 mW, 14.50%). It is
-   an estimate, since the macros' Liberty is an abstract.
+   window, with macro power left out. Run r11 reads 0.627 mW idle and 4.821
+   mW at load, 13.01% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
+   mW, 15.93%). It is an estimate, since the macros' Liberty is an abstract.
 
 ## Open items
 
@@ -195,43 +202,56 @@ Run r04 closed the misses that r01 to r03 left; each took several attempts:
   0.725 mW (r02: 0.738). Which change gave the drop was not separated.
 
 Run r07, the first clean-checkout run that reached sign-off, opened
-setup, slew, clock-pin slew and skew again (above); r04's figures were not
-repeated from a clean checkout.
+setup, slew, clock-pin slew and skew again; r04's figures were not repeated
+from a clean checkout. Runs r09 and r11 closed some of them (above).
 
 What is still open or weak:
 
-- The misses of r07, each in signoff/pending: setup -14.5 ps and slew at 22
-  pins, both on wide nets (56 and 43 loads over about 35 x 35 um behind one
-  buffer) that the last ECO round's repair left or that the routing after it
-  undid; clock-pin slew at 2 pins; skew 87.4 ps and window 41.5 ps after two
-  routings that no balance followed. Setup before repair was worse at the
-  second ECO round than at the first (-37.3 against -25.0 ps in r07, -42.9
-  against -28.4 in r06); the cause is not known.
-- The tree builder places some cells on macros. In r06 and r07 a gate's
-  buffer, moved to its gate before the gate had been legalized, ended on the
-  other side of a macro from it, 19 um away; only the first ECO round's
-  move, on the legal placement, mended it. Legalizing before the moves is not
-  yet done.
+- The misses of r11, each in signoff/pending: setup -24.6 ps and hold -1.1
+  ps, slew at 11 pins of one 41-load net, clock-pin slew at 2 pins, skew
+  83.9 ps and window 33.6 ps. r09, whose flow differs only in the pads, had
+  setup -15.0 ps, met hold and slew, and met the block's skew: the spread
+  between runs after any change to the tree is larger than the misses.
+- Each ECO round loses 40 to 57 ps of setup between its repair and the next
+  extraction (r09, r11). Part is the resizer timing changed nets with no wire
+  (EST-0027), which commit fa61130 addresses (trial b20: 33 ps lost, hold
+  kept at its margin); the rest comes with routing every signal net again,
+  clock nets included, and is not separated. Trial b21 repeats b20's round
+  on b20's result with reports before and after the route.
+- The worst setup paths launch on the clock port's branch, behind 12 of the
+  tree builder's delay buffers (about 280 ps at SS), and capture behind the
+  root gate; the two clock paths share only the port's first buffer, so the
+  early and late derates apply to about 500 ps of each.
+- The window subtree misses 30 ps in both runs (33.6 and 36.6 ps at SS); it
+  was not traced.
+- This commit's ECO and tree changes (fa61130, 1cf6b2b) have not run from a
+  clean checkout. The ECO stage's estimate comes after the round's tree and
+  enable edits, since an edit after it stopped r08 with EST-0104; trials b20
+  and b21 ran it in repair-only rounds, and no round that changes the tree
+  has run with it yet.
 - RSZ-0074 stopped r06's third ECO round (r07's three rounds did not meet
   it), as it stopped the separate last ECO stage on r03's database (commits
   d734330 to 0db9151). The Steiner estimate that was to avoid it stopped r08
   with EST-0104. Trial b17 repeated r06's ECO stage exactly, up to the same
   error on the same pin, and a setup repair run again without buffering
-  after it stopped on the same net (runs/b17.rst).
-- A fourth, repair-only round on r07's ECO database (trial b18) repaired
-  setup to +10.2 ps on its extraction and then stopped at the end of the
-  incremental global route with GRT-0116 (congestion), so whether more
-  rounds close r07's misses is not known.
+  after it stopped on the same net (runs/b17.rst). Since 3899634 such an
+  error ends that round's setup repair, not the stage; r09 and r11 did not
+  meet it. The cause, stale global routes, is not traced.
+- The incremental global route after a repair on a routed database ended
+  with GRT-0116 (congestion) in trial b18; with `-allow_congestion` it warns
+  (GRT-0115) and the router clears it (trial b19, runs r09 and r11).
 - The repair after the tree took 160 minutes in r02 and ran 91 minutes
-  without a first progress row in r05, against 4 to 10 minutes in r03, r06
-  and r07. r05's stack samples were all in repair_timing's required-time
+  without a first progress row in r05, against 4 to 10 minutes in r03, r06,
+  r07, r09 and r11. r05's stack samples were all in repair_timing's required-time
   updates after moves and undos; which netlists do this is not known.
 - Release 1.0 and its hand-off views are r01's; no views were built from a
   later run.
 - The window trim judges the window at SS only.
 - Routing only the touched nets after a repair left 813,542 router markers
-  at 30% of the first pass (trial b14a), as in run b10, so every ECO round
-  routes every signal net again, clock nets included.
+  at 30% of the first pass (trial b14a), as in run b10, and 905,209 with 36
+  touched nets (trial b19), whose track assignment took up every net's
+  guides; so every ECO round routes every signal net again, clock nets
+  included.
 - After the router has run in an OpenROAD session, deleting an instance made
   the next global route stop with a segmentation fault (trial b11b). The ECO
   stage therefore takes pads out only in its first round; the fault itself
