@@ -29,7 +29,7 @@ Verdict
   in all; setup at TT +171.3 ps and FF +254.7 ps; shift mode met; hold
   +24.7 / +15.6 / +0.3 ps at SS / TT / FF.
 - electrical: no pin over a limit. The check fails only because the pending
-  row for r07's slew miss now covers nothing; the row is removed.
+  row for r07's slew miss covered nothing; the row now holds run r11's miss.
 - clocks: clock-pin slew 60.557 ps at TT against 60 at 1 pin
   (u_tap.entry[354]); port skew met (37.8 ps against 50).
 
