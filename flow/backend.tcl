@@ -43,8 +43,12 @@ set eco_slew_margin 10                    ;# percent, on extracted wires before 
 set eco_setup_margin 10                   ;# ps, on extracted wires before the reroute
 # The repair-only rounds of the ECO stage: the full reroute after run r07's
 # repair-only round took setup from +10 to -14.5 ps, and one pin from within
-# the 10% slew margin to 0.375 ns against 0.32 (flow/scripts/eco.tcl).
-set eco_last_setup_margin 25              ;# ps
+# the 10% slew margin to 0.375 ns against 0.32 (flow/scripts/eco.tcl). With
+# the placement estimate under the extraction, two repair-only rounds on run
+# r09's block (trials b20 and b21) repaired to +25 ps and read -8.3 and +4.1
+# ps after their routes: 33 and 21 ps lost, on the data paths (the worst
+# path's clock arrivals moved by 2 ps in b21).
+set eco_last_setup_margin 40              ;# ps
 set eco_last_slew_margin 20               ;# percent
 
 # ROUTING
