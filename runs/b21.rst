@@ -19,7 +19,7 @@ extraction after the route     +4.1                +9.2
   cells added and 1 routed net touched. The route took 21 minutes and ended
   with no marker; no pin was over its slew or load limit after it.
 - Setup and hold on the round's own extraction were both met after the
-  route, for the first time on this block's ECO rounds since run r04.
+  route.
 
 The worst path after the route, u_regs.counter_index[2] to
 u_counters.g_counter[47].high_value[16], was timed on the database before
