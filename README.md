@@ -34,10 +34,13 @@ from clean checkouts finished in this round of work:
   ps, window 33.6 ps); the idle ratio passes (13.01%).
 
 The table gives r11's figures, since its flow is the nearest to this
-commit's. This commit's flow is r11's with two changes that no run from a
+commit's. This commit's flow is r11's with three changes that no run from a
 clean checkout has used yet: the ECO stage reads the placement estimate
-under each round's extraction (trial b20), and the tree stage moves dummy
-loads with their leaf buffers (trial b22).
+under each round's extraction (trials b20 and b21), its repair-only rounds
+repair to 40 ps (25 before), and the tree stage moves dummy loads with their
+leaf buffers (trial b22). Two repair-only rounds with the estimate took
+r09's routed block from -15.0 ps to +4.1 ps of setup and +9.2 ps of hold on
+their own extraction (trials b20, b21).
 
 The only SIGNOFF PASS so far is run r04 (runs/r04.rst), `make signoff` at
 commit eeb4d1d in a copy of an earlier run's build folder, not a clean
@@ -71,8 +74,10 @@ What changed since r07 (runs/r09.rst to r11.rst, b19.rst to b22.rst):
   round loses 40 to 57 ps of setup between its repair and the next
   extraction: the resizer timed every net it changed with no wire (warning
   EST-0027). From fa61130 each round reads the placement estimate under its
-  extraction before repairing; trial b20 then lost 33 ps, and hold held at
-  its margin (+10.0 ps against +0.3).
+  extraction before repairing; trials b20 and b21 then lost 33 and 21 ps,
+  on data-path wires routed again (the worst path's clock moved by 2 ps),
+  and hold held at its margin (+10.0 and +9.2 ps against +0.3). The
+  repair-only rounds now repair to 40 ps.
 
 | Target | Limit | Measured, run r11 (commit 1460d7b) | Source |
 |---|---|---|---|
@@ -214,21 +219,21 @@ What is still open or weak:
   between runs after any change to the tree is larger than the misses.
 - Each ECO round loses 40 to 57 ps of setup between its repair and the next
   extraction (r09, r11). Part is the resizer timing changed nets with no wire
-  (EST-0027), which commit fa61130 addresses (trial b20: 33 ps lost, hold
-  kept at its margin); the rest comes with routing every signal net again,
-  clock nets included, and is not separated. Trial b21 repeats b20's round
-  on b20's result with reports before and after the route.
+  (EST-0027), which commit fa61130 addresses (trials b20 and b21: 33 and 21
+  ps lost, hold kept at its margin); the rest comes with routing every
+  signal net again: on b21's worst path the clock moved by 2 ps and the data
+  wires by 12 ps.
 - The worst setup paths launch on the clock port's branch, behind 12 of the
   tree builder's delay buffers (about 280 ps at SS), and capture behind the
   root gate; the two clock paths share only the port's first buffer, so the
   early and late derates apply to about 500 ps of each.
 - The window subtree misses 30 ps in both runs (33.6 and 36.6 ps at SS); it
   was not traced.
-- This commit's ECO and tree changes (fa61130, 1cf6b2b) have not run from a
-  clean checkout. The ECO stage's estimate comes after the round's tree and
-  enable edits, since an edit after it stopped r08 with EST-0104; trials b20
-  and b21 ran it in repair-only rounds, and no round that changes the tree
-  has run with it yet.
+- This commit's ECO and tree changes (fa61130, 1cf6b2b, 6e07368) have not
+  run from a clean checkout. The ECO stage's estimate comes after the
+  round's tree and enable edits, since an edit after it stopped r08 with
+  EST-0104; trials b20 and b21 ran it in repair-only rounds, and no round
+  that changes the tree has run with it yet.
 - RSZ-0074 stopped r06's third ECO round (r07's three rounds did not meet
   it), as it stopped the separate last ECO stage on r03's database (commits
   d734330 to 0db9151). The Steiner estimate that was to avoid it stopped r08
