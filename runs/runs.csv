@@ -92,3 +92,4 @@ clean-checkout-bufx4-pads,r11,1460d7b,13_global_route,0.8,0.0,-14.9,,,
 clean-checkout-bufx4-pads,r11,1460d7b,15_eco,-16.5,,8.7,,0,
 clean-checkout-bufx4-pads,r11,1460d7b,6_final_signoff,-24.6,-753.5,-1.1,,0,
 eco-second-estimate-round-trial,b21,fa61130,15_eco,4.1,,9.2,,0,
+signoff-on-b21-block-trial,b23,3899634,6_final_signoff,4.1,,9.2,,0,
