@@ -40,7 +40,10 @@ under each round's extraction (trials b20 and b21), its repair-only rounds
 repair to 40 ps (25 before), and the tree stage moves dummy loads with their
 leaf buffers (trial b22). Two repair-only rounds with the estimate took
 r09's routed block from -15.0 ps to +4.1 ps of setup and +9.2 ps of hold on
-their own extraction (trials b20, b21).
+their own extraction (trials b20, b21); sign-off on that block (trial b23,
+not a clean checkout) read the same setup and hold, met slew, and left one
+clock pin at 60.8 ps (the leaf that the dummy-load change addresses) and
+the window skew (36.4 ps).
 
 The only SIGNOFF PASS so far is run r04 (runs/r04.rst), `make signoff` at
 commit eeb4d1d in a copy of an earlier run's build folder, not a clean
