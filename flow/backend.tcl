@@ -23,8 +23,8 @@ set cts_pad_delay_ps 29                   ;# one pad in a padding chain, at SS
 # A leaf's register pins over more than cts_leaf_span (half perimeter of
 # their box) are split. Run r07 had 40: its two clock-pin slew misses (72.7 ps
 # at TT) sat on a leaf of three pins over 38.8 um, one of them 37 um from the
-# buffer (clock_split_14); on its tree stage's database six leaves spread over
-# 35 to 40 um.
+# buffer (clock_split_14). With 35, run r09's tree stage split 145 leaves
+# (r07: 55), since the tree builder's clusters reach 40 um across.
 set cts_leaf_span 35                      ;# um
 set cts_leaf_distance 15                  ;# um, x plus y from a leaf buffer to its pins' centre
 set cts_gate_distance 6                   ;# um, x plus y from a clock gate to its only buffer
