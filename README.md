@@ -61,7 +61,7 @@ sign-off counts them), 2,652 clock tree cells, 924 delay cells on scan
 links, 979 hold delay cells, 3,717 repair buffers, 5,140 taps and end caps
 and 23 macros, with 365,274 fillers apart.
 
-What changed since r07 (runs/r09.rst to r11.rst, b19.rst to b22.rst):
+What changed since r07 (runs/r09.rst to r11.rst, b19.rst to b23.rst):
 
 - The tree stage legalizes the tree builder's cells before the leaf and
   gate-buffer moves, splits leaves over 35 um (40 before; r07's two slow
@@ -72,7 +72,8 @@ What changed since r07 (runs/r09.rst to r11.rst, b19.rst to b22.rst):
   154 BUFx12 pads drew 280 of 550 uW of clock power; r11's idle ratio is
   13.01% against r09's 15.93%.
 - The ECO stage has four rounds, two that change the tree and two that only
-  repair, with 25 ps and 20% margins, and ends its incremental global routes
+  repair, with 20% slew and load margins and setup margins of 25 ps in r09
+  and r11 (40 ps from 6e07368), and ends its incremental global routes
   with `-allow_congestion` (trials b18, b19). r09 and r11 showed that each
   round loses 40 to 57 ps of setup between its repair and the next
   extraction: the resizer timed every net it changed with no wire (warning
