@@ -24,10 +24,9 @@ committed as they ran; it shows what the rounds give, not a sign-off.
   u_tap.entry[354], r09's pin on the leaf whose dummy load stood 34 um
   away; port skew met (36.8 ps).
 
-Our own checks that had ended when this record was written: clock skew
-60.3 / 56.4 / 57.3 ps at SS / TT / FF over the block (met), window subtree
-36.4 / 33.6 / 33.1 ps (failed). The idle ratio, with r09's BUFx12 pads, was
-not read for this record.
+Our own checks: clock skew 60.3 / 56.4 / 57.3 ps at SS / TT / FF over the
+block (met), window subtree 36.4 / 33.6 / 33.1 ps (failed); the idle ratio,
+with r09's BUFx12 pads, 15.91% (0.815 of 5.119 mW, failed).
 
 Sign-off's setup and hold equal the figures of b21's own extraction (+4.1
 and +9.2 ps). Of r09's misses, setup closes with the rounds, and the clock-
