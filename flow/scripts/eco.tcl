@@ -83,18 +83,20 @@ proc touched_nets {snapshot} {
 # came from wires that no repair had seen.
 set eco_rounds 4
 
-# The last round repairs only and leaves the tree as it is. Run r03 changed
+# The last round repairs only and leaves the tree's cells and pads where
+# they are (its buffers are only resized by the window trim). Run r03 changed
 # the tree in its last round (pads and resized buffers, whose new nets had no
 # extracted wires when the round judged timing) and lost 16 ps of setup and
 # 12 ps of hold between that round's extraction and sign-off (+10 to -6.3 ps
 # at u_regs.counter_read, +10 to -2.3 ps at four chain links). A repair-only
 # round on trial b13's routed block (trial b14) lost 3.1 ps of setup (+12.8 to
 # +9.7) and 1.3 ps of hold (+10.1 to +8.8) to the routing after it.
-# Two rounds change the tree and two only repair. In run r07 (two tree rounds
-# and one repair-only round) the full reroute after each round moved the worst
-# setup slack from the repair's +10 ps to -37.3, -19.1 and -14.5 ps, and the
-# repair-only round lost the least. The repair-only rounds repair with the
-# wider margins eco_last_setup_margin and eco_last_slew_margin.
+# Two rounds change the tree, and two repair and trim the window's buffers.
+# In run r07 (two tree rounds and one repair-only round) the full reroute
+# after each round moved the worst setup slack from the repair's +10 ps to
+# -37.3, -19.1 and -14.5 ps, and the repair-only round lost the least. The
+# repair-only rounds repair with the wider margins eco_last_setup_margin and
+# eco_last_slew_margin.
 set tree_rounds 2
 
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -144,6 +146,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
             $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
         # Then the window's buffers are sized to its median (flow/scripts/eco_trim.tcl).
+        puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
+        close $balance_report
+        puts [read [open $build_dir/reports/eco_balance_$round.txt]]
+    } else {
+        # WINDOW TRIM
+        # The repair-only rounds resize the window's tree buffers again on
+        # their own extraction, and insert and remove no pad. In run r11 the
+        # window's leaves drifted between the second round's trim and the
+        # extraction of sign-off: the older-entry leaves came 10 to 17 ps
+        # earlier than that trim had measured, the seen-bit leaves 0 to 5 ps
+        # and the macros' leaves 4 to 7 ps, and two small leaves that the
+        # second round had padded came last; the window spread over 33.6 ps
+        # at SS against 30. A resized buffer keeps the extracted wires of its
+        # nets (tried on run r11's routed database), so the repair after the
+        # trim times it on them.
+        set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
         puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
         close $balance_report
         puts [read [open $build_dir/reports/eco_balance_$round.txt]]
@@ -211,5 +229,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         odb::dbWire_destroy [$net getWire]
     }
     detailed_route -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_end_iter $drt_end_iteration -verbose 1
+    # Each round's routed block is kept, so that a drift between one round's
+    # judgement and the next extraction can be traced to its round.
+    write_db $build_dir/eco_round_$round.odb
 }
 write_db $build_dir/15_eco.odb
