@@ -170,7 +170,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # Slew and load with a margin, since the router changes the wires that
     # this repair judges: run r01 left 4 to 19 pins up to 0.35 ns at sign-off
     # after a repair without one.
-    # The scan enable's last nets are then split by span (flow/scripts/eco_trim.tcl).
+    # The scan enable's last nets are then split by span, and nets that
+    # repair_design left over the margin by their slowest pin
+    # (flow/scripts/eco_trim.tcl).
     if {$round <= $tree_rounds} {
         set setup_margin $eco_setup_margin
         set slew_margin $eco_slew_margin
@@ -185,6 +187,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set split_report [open $build_dir/reports/eco_enable_split_$round.txt w]
     set split [split_enable_nets scan_en $split_report]
     puts $split_report "scan enable nets split: $split"
+    set slow [split_slow_nets $data_slew_limit_ps $slew_margin $split_report]
+    puts $split_report "slow nets split: $slow"
+    incr split $slow
     close $split_report
     if {$split} {
         load_parasitics $build_dir/eco_$round.spef

@@ -172,3 +172,62 @@ proc split_enable_nets {port report} {
     }
     return $split
 }
+
+# SLOW NET SPLIT
+# repair_design places its buffers by its own estimate of a net's wire, so a
+# net that the router made far more resistive than that estimate keeps its
+# slow pins: in run r11, net9415 (wire9417, BUFx16f, 41 loads over 34.8 x
+# 28.9 um in u_balancer) read a pi model of 2.4 kOhm on its extraction,
+# 101 ps of wire delay and up to 0.374 ns of slew at its far pins in each of
+# the four rounds, and 0.331 ns at sign-off against 0.32; repair_design with
+# a 20% margin on sign-off's extraction inserted nothing on it (a test on
+# r11's routed database), and two more nets stood over that margin (0.298
+# and 0.257 ns). After repair_design, each net (clock nets apart) whose
+# worst load pin reads more slew than the limit less slew_margin percent,
+# at any loaded corner, is split as the scan enable's nets are: the loads on
+# one side of the median along the longer side of their box move to a new
+# buffer at their centre, driven from the net itself. The new nets are
+# estimated after the split, and the next round judges them on their wires.
+set data_slew_limit_ps 320                ;# max_transition of the kit's cell pins, SS and FF
+
+proc split_slow_nets {limit_ps margin_percent report} {
+    global block split_master
+    if {![info exists ::slow_split_count]} {
+        set ::slow_split_count 0
+        foreach other [$block getInsts] {
+            if {[regexp {^slow_split_([0-9]+)$} [$other getName] -> number] && $number > $::slow_split_count} {
+                set ::slow_split_count $number
+            }
+        }
+    }
+    set threshold [expr {$limit_ps * (1.0 - $margin_percent / 100.0)}]
+    set dbu [$block getDefUnits]
+    set slow {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} continue
+            lappend loads $iterm
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+            }
+        }
+        if {[llength $loads] >= 2 && $worst > $threshold} {
+            lappend slow [list $net $loads $worst]
+        }
+    }
+    foreach item $slow {
+        lassign $item net loads worst
+        lassign [median_split $loads] width height - moved
+        set number [incr ::slow_split_count]
+        clone_buffer [[ord::get_db] findMaster $split_master] $net slow_split_$number slow_split_net_$number $moved
+        puts $report [format "split %-30s %4d loads over %5.1f x %5.1f um, worst slew %.1f ps (threshold %.1f)" \
+            [$net getName] [llength $loads] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $worst $threshold]
+    }
+    return [llength $slow]
+}
