@@ -73,3 +73,13 @@ check-slvt_share-bad:
 check-idle_power-bad:
 	@mkdir -p $(OWN_CHECKS_DIR)
 	$(call expect_failure,IDLE_RUN=workload scripts/idle_power.sh,idle_power_bad,^FAIL idle standard-cell power)
+
+# A report, not a check: the window's clock pins by leaf, each corner
+# (scripts/clock_leaves.tcl).
+.PHONY: clock-leaves
+clock-leaves:
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@for corner in $(SKEW_CORNERS); do \
+	    CORNER=$$corner $(OPENROAD) scripts/clock_leaves.tcl > $(OWN_CHECKS_DIR)/clock_leaves_$$corner.txt 2>&1 || exit 1; \
+	    grep -E '^[0-9]+ leaves' $(OWN_CHECKS_DIR)/clock_leaves_$$corner.txt || exit 1; \
+	done

@@ -129,7 +129,7 @@ the window at 18.1 / 22.5 / 27.7 ps, idle ratio 14.50%.
 | `formal/` | formal proof of the counters' coherent read |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/config.tcl` and `flow/backend.tcl`, constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
-| `scripts/` | our own checks: floorplan, withdrawn shape, four-state reset, scan shift, clock skew, SLVT share, idle power (`make own-checks`) |
+| `scripts/` | our own checks: floorplan, withdrawn shape, four-state reset, scan shift, clock skew, SLVT share, idle power (`make own-checks`); the clock-leaves report (`make clock-leaves`) |
 | `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`), run records and layout pictures |
 | `tests/cases/` | test inputs written for this project |
 
