@@ -9,6 +9,7 @@ INPUTS_repair_cts := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/scan_ord
 INPUTS_global_route := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/global_route.tcl flow/constraints/func.sdc
 INPUTS_detail_route := $(BACKEND) flow/scripts/detail_route.tcl
 INPUTS_eco := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/clock_balance.tcl flow/scripts/eco_trim.tcl flow/scripts/eco.tcl flow/constraints/func.sdc
+INPUTS_eco_vt := $(BACKEND) flow/scripts/eco_vt.tcl flow/constraints/func.sdc
 INPUTS_finish := $(BACKEND) flow/scripts/finish.tcl
 INPUTS_gds := $(BACKEND) flow/backend.mk
 INPUTS_report_backend := $(BACKEND) flow/scripts/report_backend.tcl flow/constraints/func.sdc
@@ -33,7 +34,11 @@ $(BUILD_DIR)/14_detail_route.odb: $(BUILD_DIR)/detail_route.hash $(BUILD_DIR)/13
 $(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/14_detail_route.odb
 	$(call run_openroad,eco)
 
-$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash $(BUILD_DIR)/15_eco.odb
+# Threshold-voltage swaps on the routed wires, with no routing after them.
+$(BUILD_DIR)/16_eco_vt.odb: $(BUILD_DIR)/eco_vt.hash $(BUILD_DIR)/15_eco.odb
+	$(call run_openroad,eco_vt)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/finish.hash $(BUILD_DIR)/16_eco_vt.odb
 	$(call run_openroad,finish)
 
 # GDS
@@ -67,13 +72,14 @@ $(BUILD_DIR)/reports/instances_%.txt: $(BUILD_DIR)/%.odb flow/scripts/report_ins
 	@STAGE=$* $(OPENROAD) flow/scripts/report_instances.tcl > $(BUILD_DIR)/logs/report_instances_$*.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/report_instances_$*.log; exit 1)
 
-.PHONY: scan_chains cts repair_cts global_route detail_route eco finish gds report-cts report-repair report-route report-final
+.PHONY: scan_chains cts repair_cts global_route detail_route eco eco_vt finish gds report-cts report-repair report-route report-final
 scan_chains: $(BUILD_DIR)/10_scan_chains.odb
 cts: $(BUILD_DIR)/11_cts.odb
 repair_cts: $(BUILD_DIR)/12_repair.odb
 global_route: $(BUILD_DIR)/13_global_route.odb
 detail_route: $(BUILD_DIR)/14_detail_route.odb
 eco: $(BUILD_DIR)/15_eco.odb
+eco_vt: $(BUILD_DIR)/16_eco_vt.odb
 finish: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 report-cts: $(BUILD_DIR)/reports/backend_11_cts_ss_ff.txt

@@ -1,7 +1,7 @@
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
-read_db $build_dir/15_eco.odb
+read_db $build_dir/16_eco_vt.odb
 
 # ANTENNAS
 # The kit's technology LEF has no antenna rules, so this finds nothing unless
