@@ -409,12 +409,51 @@ proc balance_pass {root_net groups pad_ps report {remove 1}} {
     set removals {}
     set insertions {}
     set blocked {}
+    set scopes [lmap {scope band_ps} $groups {set scope}]
+    set scope_sinks {}
+    foreach scope $scopes {
+        dict set scope_sinks $scope 0
+        foreach iterm [dict get $below $root_net] {
+            if {[string match $scope [[$iterm getInst] getName]]} {
+                dict incr scope_sinks $scope
+            }
+        }
+    }
+    set group_index 0
     foreach {scope band_ps} $groups {
-        # The arrivals of a net's sinks, or nothing when one is out of scope.
+        set later_scopes [lrange $scopes [incr group_index] end]
+        # The arrivals of a net's sinks, or nothing when one is out of scope
+        # or when all of them are in a later group's scope and are not all of
+        # its sinks: such a part of the later group's tree is left to that
+        # group and its narrower band, and only the whole of it is moved here.
+        # In run r12's second ECO round the whole block's group padded three
+        # window leaves that sat 1 ps under its band (496.3 to 497.0 ps
+        # against 497.4), and they came last in the window at sign-off (523.4
+        # to 535.9 ps, window median about 512); r11's two latest window
+        # leaves had been padded by that group in its second round too.
         set in_scope {}
         foreach net $nets {
+            set sinks [dict get $below $net]
+            set owned 0
+            foreach later $later_scopes {
+                set owned [llength $sinks]
+                foreach iterm $sinks {
+                    if {![string match $later [[$iterm getInst] getName]]} {
+                        set owned 0
+                        break
+                    }
+                }
+                if {$owned == [dict get $scope_sinks $later]} {
+                    set owned 0
+                }
+                if {$owned} break
+            }
+            if {$owned} {
+                dict set in_scope $net 0
+                continue
+            }
             set values {}
-            foreach iterm [dict get $below $net] {
+            foreach iterm $sinks {
                 if {![string match $scope [[$iterm getInst] getName]]} {
                     set values {}
                     break

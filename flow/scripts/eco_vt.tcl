@@ -43,13 +43,28 @@ proc slack {min_max} {
 estimate_parasitics -placement
 load_extraction
 
-# Masters before the passes, to list and check every swap.
+# Masters and routed nets before the passes, to list and check every swap.
+proc routed_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
 set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set routed_before [routed_nets]
 
 puts [format "start: setup %.1f ps, hold %.1f ps" [slack max] [slack min]]
+# The resizer marks a swapped cell's nets for the global router, which then
+# needs an incremental session: without one the first swap ended in a
+# segmentation fault in GlobalRouter::addDirtyNet (trial b25). The closing
+# incremental route changes only guides; no wire is routed again.
+global_route -start_incremental
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     if {[slack max] >= $eco_vt_target_ps} break
     if {[catch {repair_timing -setup -setup_margin $eco_vt_margin_ps -sequence vt_swap -skip_last_gasp \
@@ -60,6 +75,8 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     load_extraction
     puts [format "pass %d: setup %.1f ps, hold %.1f ps on the extraction" $pass [slack max] [slack min]]
 }
+
+global_route -end_incremental -allow_congestion
 
 # Every change must be a swap within a cell's own layout: the same cell name
 # with another flavour's suffix, and no instance added or removed.
@@ -83,6 +100,9 @@ foreach inst [$block getInsts] {
 }
 if {[llength [$block getInsts]] != [dict size $before]} {
     lappend bad "instances [dict size $before] before, [llength [$block getInsts]] after"
+}
+if {[routed_nets] != $routed_before} {
+    lappend bad "routed nets $routed_before before, [routed_nets] after"
 }
 if {[llength $bad]} {
     error "changes other than threshold-voltage swaps: [lrange $bad 0 9]"
