@@ -62,8 +62,9 @@ set routed_before [routed_nets]
 puts [format "start: setup %.1f ps, hold %.1f ps" [slack max] [slack min]]
 # The resizer marks a swapped cell's nets for the global router, which then
 # needs an incremental session: without one the first swap ended in a
-# segmentation fault in GlobalRouter::addDirtyNet (trial b25). The closing
-# incremental route changes only guides; no wire is routed again.
+# segmentation fault in GlobalRouter::addDirtyNet (trial b25). The session is
+# never ended: ending it took up the wires of the 67 nets of 22 swapped cells
+# (trial b25), and the swaps need no new route.
 global_route -start_incremental
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     if {[slack max] >= $eco_vt_target_ps} break
@@ -75,8 +76,6 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     load_extraction
     puts [format "pass %d: setup %.1f ps, hold %.1f ps on the extraction" $pass [slack max] [slack min]]
 }
-
-global_route -end_incremental -allow_congestion
 
 # Every change must be a swap within a cell's own layout: the same cell name
 # with another flavour's suffix, and no instance added or removed.
