@@ -1,18 +1,26 @@
 # THRESHOLD-VOLTAGE ECO ON THE ROUTED BLOCK
 # The ECO stage repairs on each round's extraction and then routes every
 # signal net again, and that reroute moves the near-critical paths by tens of
-# picoseconds: in run r12 the third round repaired setup to +40.1 ps and the
-# fourth round's extraction read -8.3 ps; in r11 the last round's +26.0 ps
-# read -24.6 ps at sign-off. This stage changes no wire. It only swaps cells
-# for flavours of another threshold voltage, whose layouts in the kit differ
-# from each other in the implant layers alone (the cell LEFs of the three
-# flavours differ only there), so the routed wires and their extraction stay
-# valid and the slack it reaches on them is the slack that sign-off reads.
-# Each pass repairs setup by swaps only, then reads the extraction again for
-# every net (the resizer estimates the nets of a swapped cell by placement
-# while it works), until setup meets eco_vt_target_ps or eco_vt_passes have
-# run. Hold has no repair here: a swap can only speed a cell up, and the
-# stage prints the hold slack that it leaves.
+# picoseconds: in run r12 the last round repaired setup to +40.3 ps and sign-off
+# read +12.2; in r11 the last round's +26.0 ps read -24.6 ps at sign-off. This
+# stage changes no wire. It only swaps cells for flavours of another threshold
+# voltage, whose layouts in the kit differ from each other in the implant
+# layers alone (the cell LEFs of the three flavours differ only there), so
+# the routed wires and their extraction stay valid and the slack reached on
+# them is the slack that sign-off reads.
+# The swaps are made here with odb's swapMaster under the extraction, not by
+# the resizer: the resizer's swaps stopped with a segmentation fault in the
+# global router's callback, and inside an incremental global route session
+# they took up the wires of the swapped cells' nets (67 nets for 22 cells,
+# trial b25). A swap keeps the extracted parasitics of the cell's nets
+# (tried on run r11's routed database), so the timing after it is exact.
+# Each pass takes the cells of the data paths whose setup slack at SS is
+# under eco_vt_target_ps plus eco_vt_margin_ps (the worst path of up to
+# eco_vt_paths endpoints) and makes each one step faster (RVT to LVT, LVT to
+# SLVT: the kit's regular flavour is its slowest; a first version that took
+# LVT to RVT slowed place5513, a BUFx3, from 56.3 to 70.6 ps on r11's block);
+# clock-tree cells, registers, clock gates and latches keep their flavour. Then the swapped cells on any path that misses hold are put back,
+# and the stage prints what it leaves.
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
@@ -20,30 +28,25 @@ read_libraries {ss ff}
 read_db $build_dir/15_eco.odb
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
-source $platform_dir/setRC.tcl
-set_dont_use $place_dont_use
-set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 set eco_vt_target_ps 5                    ;# setup at SS that ends the passes
-set eco_vt_margin_ps 15                   ;# the repair's own setup margin
-set eco_vt_passes 4
+set eco_vt_margin_ps 10                   ;# paths this far above the target are swapped too
+set eco_vt_paths 2000                     ;# endpoints looked at in a pass
+set eco_vt_passes 6
 
 # The kit has one set of extraction rules, which serves both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_vt.spef
-proc load_extraction {} {
-    read_spef -corner ss $::build_dir/eco_vt.spef
-    read_spef -corner ff $::build_dir/eco_vt.spef
-}
+read_spef -corner ss $build_dir/eco_vt.spef
+read_spef -corner ff $build_dir/eco_vt.spef
+
 # Worst slack in ps (the session's time unit).
 proc slack {min_max} {
     sta::format_time [sta::worst_slack_cmd $min_max] 2
 }
-estimate_parasitics -placement
-load_extraction
 
-# Masters and routed nets before the passes, to list and check every swap.
 proc routed_nets {} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -53,59 +56,111 @@ proc routed_nets {} {
     }
     return $count
 }
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-}
-set routed_before [routed_nets]
 
-puts [format "start: setup %.1f ps, hold %.1f ps" [slack max] [slack min]]
-# The resizer marks a swapped cell's nets for the global router, which then
-# needs an incremental session: without one the first swap ended in a
-# segmentation fault in GlobalRouter::addDirtyNet (trial b25). The session is
-# never ended: ending it took up the wires of the 67 nets of 22 swapped cells
-# (trial b25), and the swaps need no new route.
-global_route -start_incremental
+# The same cell one flavour faster, or nothing.
+proc faster_master {master} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
+        return ""
+    }
+    set next [dict get {R L L SL SL {}} $vt]
+    if {$next eq ""} {
+        return ""
+    }
+    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+    expr {$faster eq "NULL" ? "" : $faster}
+}
+
+# Cells that may change flavour: standard cells of the data paths only.
+proc swappable {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Instances on the data part of the worst path to each endpoint whose slack
+# is under the given value, for the given check. A path's points begin with
+# its launch clock's network, which is left out: the points are taken from
+# the start point on.
+proc path_cells {min_max slack_max count corner} {
+    set cells {}
+    foreach path_end [find_timing_paths -path_delay $min_max -group_path_count $count -endpoint_path_count 1 \
+                          -slack_max $slack_max -corner $corner] {
+        set start [get_full_name [get_property $path_end startpoint]]
+        set data 0
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            if {!$data} {
+                set data [expr {[get_full_name $pin] eq $start}]
+                continue
+            }
+            # A port has no instance.
+            if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" || $iterm eq "NULL"} continue
+            set inst [$iterm getInst]
+            dict set cells [$inst getName] $inst
+        }
+    }
+    return $cells
+}
+
+set original {}
+set routed_before [routed_nets]
+set instances_before [llength [$block getInsts]]
+puts [format "start: setup %s ps, hold %s ps" [slack max] [slack min]]
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     if {[slack max] >= $eco_vt_target_ps} break
-    if {[catch {repair_timing -setup -setup_margin $eco_vt_margin_ps -sequence vt_swap -skip_last_gasp \
-                -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down} message]} {
-        puts "pass $pass: setup repair stopped: $message"
+    set swapped 0
+    set cells [path_cells max [expr {$eco_vt_target_ps + $eco_vt_margin_ps}] $eco_vt_paths ss]
+    dict for {name inst} $cells {
+        if {![swappable $inst]} continue
+        set faster [faster_master [$inst getMaster]]
+        if {$faster eq ""} continue
+        if {![dict exists $original $name]} {
+            dict set original $name [[$inst getMaster] getName]
+        }
+        $inst swapMaster $faster
+        incr swapped
     }
-    estimate_parasitics -placement
-    load_extraction
-    puts [format "pass %d: setup %.1f ps, hold %.1f ps on the extraction" $pass [slack max] [slack min]]
+    puts [format "pass %d: %d cells on %d paths' cells made faster; setup %s ps, hold %s ps" \
+        $pass $swapped [dict size $cells] [slack max] [slack min]]
+    if {!$swapped} break
 }
 
-# Every change must be a swap within a cell's own layout: the same cell name
-# with another flavour's suffix, and no instance added or removed.
+# HOLD
+# A swapped cell on a path that misses hold at FF takes its first flavour again.
+for {set pass 1} {$pass <= 3 && [slack min] < 0} {incr pass} {
+    set restored 0
+    dict for {name inst} [path_cells min 0 $eco_vt_paths ff] {
+        if {[dict exists $original $name] && [[$inst getMaster] getName] ne [dict get $original $name]} {
+            $inst swapMaster [$db findMaster [dict get $original $name]]
+            incr restored
+        }
+    }
+    puts [format "hold pass %d: %d swapped cells restored; setup %s ps, hold %s ps" $pass $restored [slack max] [slack min]]
+    if {!$restored} break
+}
+
+# CHECKS
+# Every change must be a swap within a cell's own layout, and every routed
+# net must keep its wire.
 set swaps 0
-set bad {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        lappend bad "$name added"
-        continue
+dict for {name old} $original {
+    set new [[[$block findInst $name] getMaster] getName]
+    if {$new ne $old} {
+        incr swaps
+        puts "swap $name $old -> $new"
     }
-    set old [dict get $before $name]
-    set new [[$inst getMaster] getName]
-    if {$old eq $new} continue
-    if {[regsub {_ASAP7_75t_(L|R|SL)$} $old ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} $new ""]} {
-        lappend bad "$name $old to $new"
-        continue
-    }
-    incr swaps
-    puts "swap $name $old -> $new"
 }
-if {[llength [$block getInsts]] != [dict size $before]} {
-    lappend bad "instances [dict size $before] before, [llength [$block getInsts]] after"
+if {[llength [$block getInsts]] != $instances_before || [routed_nets] != $routed_before} {
+    error "instances $instances_before -> [llength [$block getInsts]], routed nets $routed_before -> [routed_nets]"
 }
-if {[routed_nets] != $routed_before} {
-    lappend bad "routed nets $routed_before before, [routed_nets] after"
-}
-if {[llength $bad]} {
-    error "changes other than threshold-voltage swaps: [lrange $bad 0 9]"
-}
-puts [format "final: %d swaps, setup %.1f ps, hold %.1f ps on the routed wires" $swaps [slack max] [slack min]]
+puts [format "final: %d swaps, setup %s ps, hold %s ps on the routed wires (SS and FF in one session)" \
+    $swaps [slack max] [slack min]]
 report_check_types -max_slew -max_capacitance
 write_db $build_dir/16_eco_vt.odb
