@@ -93,3 +93,8 @@ clean-checkout-bufx4-pads,r11,1460d7b,15_eco,-16.5,,8.7,,0,
 clean-checkout-bufx4-pads,r11,1460d7b,6_final_signoff,-24.6,-753.5,-1.1,,0,
 eco-second-estimate-round-trial,b21,fa61130,15_eco,4.1,,9.2,,0,
 signoff-on-b21-block-trial,b23,3899634,6_final_signoff,4.1,,9.2,,0,
+clean-checkout-estimate-under-extraction,r12,1486f10,9_place_detail,14.9,0.0,,,,
+clean-checkout-estimate-under-extraction,r12,1486f10,12_repair,-0.0,-0.0,9.2,,,
+clean-checkout-estimate-under-extraction,r12,1486f10,13_global_route,-2.0,-2.4,-9.8,,,
+clean-checkout-estimate-under-extraction,r12,1486f10,15_eco,12.2,,3.7,,1,
+clean-checkout-estimate-under-extraction,r12,1486f10,6_final_signoff,12.2,0.0,6.9,,1,
