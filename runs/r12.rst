@@ -25,10 +25,16 @@ Verdict
 
   It lies at the bottom right corner of window macro g_ram[14] (macro box
   127.170 81.648 to 135.530 109.648 um). net6146 is a repair buffer's net
-  (place6146, BUFx2, at 144.9 81.7 um) to three loads at 118.7 to 146.6 um,
-  so it passes under the macro's lower edge. The last ECO round's detailed
-  route ended with this one marker (reports/eco_drc_4.rpt); the first three
-  rounds ended with none.
+  (place6146, BUFx2, at 144.9 81.7 um) to three loads at 118.7 to 146.6 um.
+  Its route (6_final.def) runs on M2 at y 81.621 um from x 144.369 to
+  135.369 um, climbs a via stack there to M6, crosses over the macro on M6
+  at y 81.680 um and comes down at x 119.2 um: the M3 piece of that stack
+  (x 135.369 um, y 81.564 to 81.621 um) stands inside the macro's x span and
+  27 nm under its edge, within M3 spacing of the macro's M3 obstruction. The
+  rows stop 0.5 um from every macro (cells keep that halo), but routing has
+  no such margin, so the router may put a via stack right at a macro's
+  edge. The last ECO round's detailed route ended with this one marker
+  (reports/eco_drc_4.rpt); the first three rounds ended with none.
 - slack: met. Setup +12.2 ps at SS in func mode; hold +6.9 ps. The check
   fails only because the pending row (r11's) has nothing left under it.
 - electrical: met at every pin; fails for the same reason.
@@ -91,6 +97,7 @@ Findings
 Not done
 --------
 
-- The routing marker's cause (the router's approach to the macro's corner)
-  was not traced further than its place and net.
+- The routing marker is traced to a via stack at a macro's edge (above);
+  a routing margin on M3 round the macros, the fix that follows, was not
+  made or run.
 - Hand-off views were not built from r12.
