@@ -36,9 +36,10 @@ set eco_vt_margin_ps 10                   ;# paths this far above the target are
 set eco_vt_paths 2000                     ;# endpoints looked at in a pass
 set eco_vt_passes 6
 
-# The kit has one set of extraction rules, which serves both corners.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_vt.spef
+# The extraction runs in a session of its own (flow/scripts/extract_spef.tcl),
+# so that this session writes the routed wires as it read them.
+exec env ODB=$build_dir/15_eco.odb SPEF=$build_dir/eco_vt.spef openroad -no_init -exit \
+    flow/scripts/extract_spef.tcl > $build_dir/logs/eco_vt_extract.log 2>@1
 read_spef -corner ss $build_dir/eco_vt.spef
 read_spef -corner ff $build_dir/eco_vt.spef
 
