@@ -101,3 +101,10 @@ clean-checkout-estimate-under-extraction,r12,1486f10,6_final_signoff,12.2,0.0,6.
 eco-vt-stage-trial,b24,c87077f,16_eco_vt,12.2,,3.7,,,
 eco-vt-stage-trial,b25,473fa50,16_eco_vt,8.9,,-1.1,,,
 eco-vt-stage-trial,b25,473fa50,6_final_signoff,8.9,,-1.1,,0,
+clean-checkout-window-trim-slow-split,r14,db470f5,9_place_detail,14.9,0.0,,,,
+clean-checkout-window-trim-slow-split,r14,db470f5,12_repair,-0.0,-0.0,9.2,,,
+clean-checkout-window-trim-slow-split,r14,db470f5,13_global_route,-2.0,-2.4,-9.8,,,
+clean-checkout-window-trim-slow-split,r14,db470f5,15_eco,-8.7,,6.3,,0,
+clean-checkout-window-trim-slow-split,r14,db470f5,6_final_signoff,-8.7,-8.7,8.1,,0,
+balance-window-group-trial,b26,5c6fcf5,eco_round_2,-22.8,,0.4,,0,
+eco-vt-on-r14-trial,b27,a2d7562,16_eco_vt,18.0,,6.3,,,

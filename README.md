@@ -10,44 +10,57 @@ bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
 release that withdraws the two-port 128x64: the duplicate window uses sixteen
 two-port 64x64 macros.
 
-![Routed layout, run r11](runs/routed.png)
+![Routed layout, run r14](runs/routed.png)
 
-The picture is the GDS of run r11, signal metals M2 to M7 only: the window
-row on the north edge, the table row on the south, and M8 and M9, which carry
-only the power grid, left out.
+The picture is the GDS of run r14 (commit db470f5), signal metals M2 to M7
+only: the window row on the north edge, the table row on the south, and M8
+and M9, which carry only the power grid, left out.
 
 ## Status
 
-The design is **not signed off at this commit**. Two runs of `make signoff`
-from clean checkouts finished in this round of work:
+The design is **not signed off from a clean checkout at this commit**. Two
+runs of `make signoff` from clean checkouts finished in this round of work,
+and a trial carried the newest stage onto the second:
 
-- run r09 (runs/r09.rst), commit 3899634: SIGNOFF FAIL. Setup misses by 15.0
-  ps at SS (60 endpoints); hold is met (+0.3 ps at FF); slew is met at every
-  pin (the check fails only because its pending row from r07 covered
-  nothing); one clock pin reads 60.6 ps of slew at TT against 60. Our skew
-  check meets the block's 80 ps (59.8 ps at SS) and misses the window's 30
-  (36.6 ps); the idle ratio fails (15.93%).
-- run r11 (runs/r11.rst), commit 1460d7b, r09's flow with BUFx4 delay pads:
-  SIGNOFF OPEN, every miss in signoff/pending. Setup misses by 24.6 ps (85
-  endpoints), hold by 1.1 ps at one FF endpoint, slew by 11 ps at 11 pins of
-  one net, clock-pin slew at 2 pins (61.2 ps). Our skew check misses (83.9
-  ps, window 33.6 ps); the idle ratio passes (13.01%).
+- run r12 (runs/r12.rst), commit 1486f10: SIGNOFF FAIL on one M3 spacing
+  marker at a corner of window macro g_ram[14]. Setup (+12.2 ps), hold
+  (+6.9 ps), slew, clock-pin slew and port skew are met; the slack,
+  electrical and clocks checks failed only because their pending rows had
+  nothing left under them. Our skew check meets the block's 80 ps (77.1 ps)
+  and misses the window's 30 (37.7 ps); the idle ratio passes (12.71%).
+- run r14 (runs/r14.rst), commit db470f5: SIGNOFF FAIL with setup -8.7 ps at
+  one endpoint (open), no routing marker, hold, slew and clock checks met
+  (those two checks failed only on their pending rows). Skew: block 76.9
+  ps, window 37.2 ps at SS.
+- trial b27 (runs/b27.rst): the eco_vt stage of this commit on r14's ECO
+  database, then `make signoff` in a copy of r14's build folder (not a clean
+  checkout). 84 threshold-voltage swaps on the routed wires took setup from
+  -8.65 to +18.0 ps, and sign-off read **SIGNOFF PASS** (27 passed, with
+  this commit's pending list): setup +18.0 ps, hold +8.1 ps, every other
+  check as in r14. Our own window skew check still fails on r14's tree
+  (37.2 ps), so the exit criteria are not met, and b27 is not a clean
+  checkout.
 
-The table gives r11's figures, since its flow is the nearest to this
-commit's. This commit's flow is r11's with three changes that no run from a
-clean checkout has used yet: the ECO stage reads the placement estimate
-under each round's extraction (trials b20 and b21), its repair-only rounds
-repair to 40 ps (25 before), and the tree stage moves dummy loads with their
-leaf buffers (trial b22). Two repair-only rounds with the estimate took
-r09's routed block from -15.0 ps to +4.1 ps of setup and +9.2 ps of hold on
-their own extraction (trials b20, b21); sign-off on that block (trial b23,
-not a clean checkout) read the same setup and hold, met slew, and left one
-clock pin at 60.8 ps (the leaf that the dummy-load change addresses) and
-the window skew (36.4 ps).
+This commit's flow is r14's with two changes that no clean checkout has
+run yet:
 
-The only SIGNOFF PASS so far is run r04 (runs/r04.rst), `make signoff` at
-commit eeb4d1d in a copy of an earlier run's build folder, not a clean
-checkout, with an earlier flow (below).
+- the eco_vt stage (flow/scripts/eco_vt.tcl, commits 3a17b0e and 473fa50):
+  after the last ECO route, cells on the failing data paths are made one
+  flavour faster (RVT to LVT to SLVT) by odb on the extracted wires, with no
+  new route, since the flavours' layouts differ only in their implant
+  layers; the slack it reaches is the slack that sign-off reads (trial b25
+  on r11's block: -24.6 to +8.9 ps, and sign-off read +8.9 ps with lvs, drc
+  and routing clean);
+- the clock balance leaves parts of the window's tree to the window's own
+  group (commit 7977401): in r11, r12 and r14 the window's latest leaves had
+  been padded in the second ECO round by the whole block's group, whose band
+  is 40 ps wide. Trial b26 (this commit's ECO on r12's routed block) read
+  the window at 35.1 ps after its second round, against 37.7 ps in r14 at
+  the same point; it did not finish in this round of work.
+
+Besides trial b27, the only SIGNOFF PASS so far is run r04 (runs/r04.rst),
+`make signoff` at commit eeb4d1d in a copy of an earlier run's build folder,
+not a clean checkout either, with an earlier flow (below).
 
 Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
 setup by 8.0 ps and failed two of our own checks; no hand-off views were
@@ -55,50 +68,43 @@ built from a later run.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. r11's block holds 49,028 instances against the planned
-50,000: 35,593 from synthesis with scan (37,542 cells synthesized, as
-sign-off counts them), 2,652 clock tree cells, 924 delay cells on scan
-links, 979 hold delay cells, 3,717 repair buffers, 5,140 taps and end caps
-and 23 macros, with 365,274 fillers apart.
+202.932 x 135.540 um. r14's block holds 48,950 instances against the
+planned 50,000: 35,595 from synthesis with scan (37,542 cells synthesized, as
+sign-off counts them), 2,661 clock tree cells, 908 delay cells on scan
+links, 863 hold delay cells, 3,760 repair buffers, 5,140 taps and end caps
+and 23 macros, with 365,375 fillers apart.
 
-What changed since r07 (runs/r09.rst to r11.rst, b19.rst to b23.rst):
+What changed since r11 (runs/r12.rst to r14.rst, b24.rst to b27.rst):
 
-- The tree stage legalizes the tree builder's cells before the leaf and
-  gate-buffer moves, splits leaves over 35 um (40 before; r07's two slow
-  clock pins sat on a leaf over 38.8 um), and, from 1cf6b2b, moves dummy
-  loads with their buffers (trial b22: 155 of 809 stood over 10 um away, up
-  to 68 um).
-- The clock tree's delay pads are BUFx4 (1460d7b). In r07's idle window the
-  154 BUFx12 pads drew 280 of 550 uW of clock power; r11's idle ratio is
-  13.01% against r09's 15.93%.
-- The ECO stage has four rounds, two that change the tree and two that only
-  repair, with 20% slew and load margins and setup margins of 25 ps in r09
-  and r11 (40 ps from 6e07368), and ends its incremental global routes
-  with `-allow_congestion` (trials b18, b19). r09 and r11 showed that each
-  round loses 40 to 57 ps of setup between its repair and the next
-  extraction: the resizer timed every net it changed with no wire (warning
-  EST-0027). From fa61130 each round reads the placement estimate under its
-  extraction before repairing; trials b20 and b21 then lost 33 and 21 ps,
-  on data-path wires routed again (the worst path's clock moved by 2 ps),
-  and hold held at its margin (+10.0 and +9.2 ps against +0.3). The
-  repair-only rounds now repair to 40 ps.
+- Each ECO round reads the placement estimate under its extraction, so that
+  the resizer no longer times the nets it changes with no wire (EST-0027: 12
+  warnings in r11, none in r12 and r14). The last round lost 28.1 ps (r12)
+  and 48.9 ps (r14) to its reroute, against 50.6 in r11.
+- Dummy loads follow their leaf buffers in the tree stage: the clock-pin
+  slew misses of r09 and r11 are gone in r12 and r14.
+- The repair-only rounds trim the window's buffers on their own extraction
+  and split nets that repair_design leaves slow; every round's routed block
+  is kept.
+- The eco_vt stage and the window's balance groups (above), and
+  `make clock-leaves`, a report of a scope's clock pins by leaf with each
+  leaf's chain of tree cells (scripts/clock_leaves.tcl).
 
-| Target | Limit | Measured, run r11 (commit 1460d7b) | Source |
+| Target | Limit | Measured, run r14 (commit db470f5) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | **open**: -24.6 ps at 85 endpoints (`u_regs.counter_index[1]` into `u_counters`); r09: -15.0 ps at 60 | sign-off slack |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+175.1 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | **open**: -1.1 ps at FF at one endpoint; +17.3 / +12.1 ps at SS / TT; r09: met, +0.3 ps at FF | sign-off slack |
-| Slew and capacitance | Liberty limits | **open**: slew 0.331 ns at FF against 0.32 at 11 pins of one net; capacitance met; r09: met | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | **open**: 83.9 / 78.2 / 77.2 ps, window 33.6 / 30.9 / 30.1 ps; r09: 59.8 / 56.4 / 57.7 ps, window 36.6 / 33.7 / 32.7 ps | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | **open**: slew 61.2 ps at TT against 60 at 2 pins; port skew met, 40.9 ps at SS against 50; r09: 60.6 ps at 1 pin | sign-off clocks |
-| Routing | no marker | none, no open, no short | sign-off routing |
+| Setup at SS, func | WNS >= 0 | **open**: -8.7 ps at one endpoint (`u_regs.table_code[0]` to `u_regs.table_write_data[16]`); r12: +12.2 ps; trial b27 (r14's block after the eco_vt stage, not a clean checkout): +18.0 ps | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+219.0 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +10.5 / +10.1 / +8.1 ps at SS / TT / FF | sign-off slack |
+| Slew and capacitance | Liberty limits | met | sign-off electrical |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met, 76.9 / 72.9 / 72.1 ps; **open**: window 37.2 / 34.6 / 35.5 ps; r12: 77.1 and 37.7 ps at SS | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | met: slew 43.8 ps at TT against 60; port skew 29.9 ps at SS against 50 | sign-off clocks |
+| Routing | no marker | none, no open, no short; r12: one M3 spacing marker at window macro g_ram[14] | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) at worst (estimate, macro power as specified) | sign-off ir |
-| Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.12 mW in the clock (r09: 2.45) (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 13.01% (0.627 of 4.821 mW, estimate); r09: 15.93% | `make check-idle_power` |
-| SLVT share | at most 32% | 17.53% of 43,865 cells | `make check-slvt_share` |
+| Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.09 mW in the clock (estimate) | sign-off power |
+| Idle power ratio at TT | at most 15% | 12.71% (0.607 of 4.780 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 17.46% of 43,787 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
@@ -130,7 +136,7 @@ the window at 18.1 / 22.5 / 27.7 ps, idle ratio 14.50%.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/config.tcl` and `flow/backend.tcl`, constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `scripts/` | our own checks: floorplan, withdrawn shape, four-state reset, scan shift, clock skew, SLVT share, idle power (`make own-checks`); the clock-leaves report (`make clock-leaves`) |
-| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`), run records and layout pictures |
+| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last in trial b27), run records and layout pictures |
 | `tests/cases/` | test inputs written for this project |
 
 ## Building and testing
@@ -148,13 +154,15 @@ is redone when the content of its inputs changes.
 `make signoff` builds from a clean checkout to the GDS (synthesis, floorplan,
 macros, pins, power grid, taps, scan, placement, scan stitching, clock tree,
 chain reorder and repair, global route with repair, detailed route, the ECO
-rounds on extracted wires, fill), runs the whole `signoff run --record`, our
+rounds on extracted wires, threshold-voltage swaps on the final wires, fill),
+runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
-formal-counters-bad`) and the instance report. Run r09, from a clean
-checkout at 8 threads with another run beside it, took 40 minutes from
-synthesis to detailed routing, 109 minutes for the four ECO rounds, 20 for
-the sign-off run and about 20 for our own checks. The repair
+formal-counters-bad`) and the instance report. Run r12, from a clean
+checkout at 8 threads with another run beside it, took 46 minutes from
+synthesis to detailed routing, 108 minutes for the four ECO rounds, 23 for
+the sign-off run and about 20 for our own checks; the eco_vt stage took 4
+minutes on r14's block (trial b27). The repair
 after the tree took 4 to 10 minutes in most runs, but 160 minutes in r02, and
 r05 was stopped after 91 minutes in it.
 
@@ -183,8 +191,8 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r11 reads 0.627 mW idle and 4.821
-   mW at load, 13.01% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
+   window, with macro power left out. Run r14 reads 0.607 mW idle and 4.780
+   mW at load, 12.71% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
    mW, 15.93%). It is an estimate, since the macros' Liberty is an abstract.
 
 ## Open items
@@ -212,32 +220,38 @@ Run r04 closed the misses that r01 to r03 left; each took several attempts:
 
 Run r07, the first clean-checkout run that reached sign-off, opened
 setup, slew, clock-pin slew and skew again; r04's figures were not repeated
-from a clean checkout. Runs r09 and r11 closed some of them (above).
+from a clean checkout. Runs r09, r11, r12 and r14 closed all of them but
+the window's skew and, in r14, setup at one endpoint (above): hold, slew,
+clock-pin slew, port skew and the block's skew are met in r14, and setup was
+met in r12.
 
 What is still open or weak:
 
-- The misses of r11, each in signoff/pending: setup -24.6 ps and hold -1.1
-  ps, slew at 11 pins of one 41-load net, clock-pin slew at 2 pins, skew
-  83.9 ps and window 33.6 ps. r09, whose flow differs only in the pads, had
-  setup -15.0 ps, met hold and slew, and met the block's skew: the spread
-  between runs after any change to the tree is larger than the misses.
-- Each ECO round loses 40 to 57 ps of setup between its repair and the next
-  extraction (r09, r11). Part is the resizer timing changed nets with no wire
-  (EST-0027), which commit fa61130 addresses (trials b20 and b21: 33 and 21
-  ps lost, hold kept at its margin); the rest comes with routing every
-  signal net again: on b21's worst path the clock moved by 2 ps and the data
-  wires by 12 ps.
-- The worst setup paths launch on the clock port's branch, behind 12 of the
-  tree builder's delay buffers (about 280 ps at SS), and capture behind the
-  root gate; the two clock paths share only the port's first buffer, so the
-  early and late derates apply to about 500 ps of each.
-- The window subtree misses 30 ps in both runs (33.6 and 36.6 ps at SS); it
-  was not traced.
-- This commit's ECO and tree changes (fa61130, 1cf6b2b, 6e07368) have not
-  run from a clean checkout. The ECO stage's estimate comes after the
-  round's tree and enable edits, since an edit after it stopped r08 with
-  EST-0104; trials b20 and b21 ran it in repair-only rounds, and no round
-  that changes the tree has run with it yet.
+- The window subtree's skew: 37.2 / 34.6 / 35.5 ps in r14 and 37.7 ps at SS
+  in r12, against 30 (signoff/pending). Traced with `make clock-leaves`: the
+  latest window leaves are those padded in the second ECO round, by the
+  whole block's balance group (r11, r12, r14) or, once 7977401 left the
+  window's parts to the window's own group, by that group (trial b26); a
+  pad's real delay there is 27 to 36 ps against the 29 ps counted, and the
+  routes after it move the leaves by up to 17 ps. Attempts: the window trim
+  on extracted wires (r02 to r04: 27.7 ps at worst in r04, not a clean
+  checkout); the trim again in the repair-only rounds (r14: 17 and 3
+  buffers moved, 37.2 ps); the window left to its own group (b26: 35.1 ps
+  after its second round against 37.7 in r14, not finished). Not yet tried:
+  no window pads in the last tree round, or a narrower window band.
+- Setup after the last ECO route: the reroute of every signal net lost 28.1
+  ps (r12) and 48.9 ps (r14) of the last round's +40 ps repair. The eco_vt
+  stage repairs on the final wires without routing again (trials b25 and
+  b27); no clean checkout has run it yet.
+- r12 ended with one M3 spacing marker: a via stack 27 nm under the edge of
+  window macro g_ram[14] (runs/r12.rst). Rows keep 0.5 um from every macro,
+  but routing has no margin there; a routing margin on M3 round the macros
+  was not made. r14 and the runs before r12 had no marker.
+- The block's skew meets 80 ps by a few picoseconds (76.9 ps in r14): its
+  latest pins sit behind u_regs.g_stage[2]'s clock gate, which stands 37 um
+  from its leaves, so its first buffer's net takes 77 ps. Not mended.
+- The ECO stage's first two rounds still lose 40 to 58 ps each to their
+  reroutes, and the rounds take about two hours at 8 threads.
 - RSZ-0074 stopped r06's third ECO round (r07's three rounds did not meet
   it), as it stopped the separate last ECO stage on r03's database (commits
   d734330 to 0db9151). The Steiner estimate that was to avoid it stopped r08
