@@ -174,6 +174,22 @@ proc clone_buffer {master input_net name net_name loads} {
     return $clone_net
 }
 
+# The next number for an instance named PREFIX followed by a number: one past
+# the highest such name in the database, counted on from there in the session.
+proc next_instance_number {prefix} {
+    global block instance_numbers
+    if {![info exists instance_numbers($prefix)]} {
+        set highest 0
+        foreach inst [$block getInsts] {
+            if {[regexp "^${prefix}(\[0-9\]+)\$" [$inst getName] -> number] && $number > $highest} {
+                set highest $number
+            }
+        }
+        set instance_numbers($prefix) $highest
+    }
+    incr instance_numbers($prefix)
+}
+
 # LEAF SPLIT
 # A leaf buffer whose register pins spread wider than span_um (half
 # perimeter of their box) is cloned: a copy on the same input drives the half
@@ -185,9 +201,6 @@ proc clone_buffer {master input_net name net_name loads} {
 # held a dummy load.
 proc split_wide_leaves {root_net span_um report} {
     global block
-    if {![info exists ::clock_split_count]} {
-        set ::clock_split_count 0
-    }
     set dbu [$block getDefUnits]
     set split 0
     set pending [clock_nets_below $root_net]
@@ -199,7 +212,7 @@ proc split_wide_leaves {root_net span_um report} {
         if {($width + $height) / double($dbu) <= $span_um} continue
 
         set driver [driver_of $net]
-        set number [incr ::clock_split_count]
+        set number [next_instance_number clock_split_]
         set clone_net [clone_buffer [$driver getMaster] [[$driver findITerm A] getNet] \
             clock_split_$number clock_split_net_$number $moved]
         $clone_net setSigType CLOCK
@@ -312,21 +325,12 @@ proc remove_pad {inst} {
 # Pads inserted ahead of a tree cell's clock input, beside the cell.
 proc insert_pads {inst count} {
     global block cts_pad_buffer
-    # Numbers go on from the highest pad in the database.
-    if {![info exists ::clock_pad_count]} {
-        set ::clock_pad_count 0
-        foreach other [$block getInsts] {
-            if {[regexp {^clock_pad_([0-9]+)$} [$other getName] -> number] && $number > $::clock_pad_count} {
-                set ::clock_pad_count $number
-            }
-        }
-    }
     set master [[ord::get_db] findMaster $cts_pad_buffer]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
         set input [clock_input $inst]
         set upstream [$input getNet]
-        set number [incr ::clock_pad_count]
+        set number [next_instance_number clock_pad_]
         set pad [odb::dbInst_create $block $master clock_pad_$number]
         set net [odb::dbNet_create $block clock_pad_net_$number]
         $net setSigType CLOCK

@@ -134,14 +134,6 @@ set split_master BUFx6f_ASAP7_75t_L       ;# the new buffers; a half drives at m
 
 proc split_enable_nets {port report} {
     global block split_span_um split_loads split_master
-    if {![info exists ::enable_split_count]} {
-        set ::enable_split_count 0
-        foreach other [$block getInsts] {
-            if {[regexp {^enable_split_([0-9]+)$} [$other getName] -> number] && $number > $::enable_split_count} {
-                set ::enable_split_count $number
-            }
-        }
-    }
     set dbu [$block getDefUnits]
     set split 0
     # The enable's tree is walked as a clock tree is: through buffers' inputs
@@ -161,7 +153,7 @@ proc split_enable_nets {port report} {
         lassign [median_split $loads] width height - moved   ;# the pins below the median stay
         if {($width + $height) / double($dbu) <= $split_span_um && [llength $loads] <= $split_loads} continue
 
-        set number [incr ::enable_split_count]
+        set number [next_instance_number enable_split_]
         set clone_net [clone_buffer [[ord::get_db] findMaster $split_master] $net \
             enable_split_$number enable_split_net_$number $moved]
         puts $report [format "split %-40s %4d pins over %5.1f x %5.1f um" [$net getName] [llength $loads] \
@@ -192,14 +184,6 @@ set data_slew_limit_ps 320                ;# max_transition of the kit's cell pi
 
 proc split_slow_nets {limit_ps margin_percent report} {
     global block split_master
-    if {![info exists ::slow_split_count]} {
-        set ::slow_split_count 0
-        foreach other [$block getInsts] {
-            if {[regexp {^slow_split_([0-9]+)$} [$other getName] -> number] && $number > $::slow_split_count} {
-                set ::slow_split_count $number
-            }
-        }
-    }
     set threshold [expr {$limit_ps * (1.0 - $margin_percent / 100.0)}]
     set dbu [$block getDefUnits]
     set slow {}
@@ -224,7 +208,7 @@ proc split_slow_nets {limit_ps margin_percent report} {
     foreach item $slow {
         lassign $item net loads worst
         lassign [median_split $loads] width height - moved
-        set number [incr ::slow_split_count]
+        set number [next_instance_number slow_split_]
         clone_buffer [[ord::get_db] findMaster $split_master] $net slow_split_$number slow_split_net_$number $moved
         puts $report [format "split %-30s %4d loads over %5.1f x %5.1f um, worst slew %.1f ps (threshold %.1f)" \
             [$net getName] [llength $loads] [expr {$width / double($dbu)}] [expr {$height / double($dbu)}] $worst $threshold]
