@@ -19,8 +19,10 @@
 # eco_vt_paths endpoints) and makes each one step faster (RVT to LVT, LVT to
 # SLVT: the kit's regular flavour is its slowest; a first version that took
 # LVT to RVT slowed place5513, a BUFx3, from 56.3 to 70.6 ps on r11's block);
-# clock-tree cells, registers, clock gates and latches keep their flavour. Then the swapped cells on any path that misses hold are put back,
-# and the stage prints what it leaves.
+# clock-tree cells, registers, clock gates and latches keep their flavour.
+# Then the swapped cells on any path that misses hold are put back, and the
+# stage prints what it leaves. Sign-off read the stage's own setup figures on
+# run r11's block (+8.9 ps, trial b25) and run r14's (+18.0 ps, trial b27).
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 set_thread_count $thread_count
@@ -128,7 +130,7 @@ for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
         $inst swapMaster $faster
         incr swapped
     }
-    puts [format "pass %d: %d cells on %d paths' cells made faster; setup %s ps, hold %s ps" \
+    puts [format "pass %d: %d of the %d cells on the failing paths made faster; setup %s ps, hold %s ps" \
         $pass $swapped [dict size $cells] [slack max] [slack min]]
     if {!$swapped} break
 }
