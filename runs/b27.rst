@@ -41,8 +41,13 @@ Our own checks: the block's clock skew met, 76.9 / 72.9 / 72.1 ps at SS / TT
 / FF; the window subtree failed, 37.2 / 34.6 / 35.5 ps against 30, in both
 modes (the tree is r14's and no swap touched it). The idle ratio passed,
 12.73% (0.609 of 4.782 mW); SLVT share 17.55% of 43,787 cells (r14: 17.46%);
-scan shift and four-state reset passed. The counter proof was still running
-when this record was written.
+scan shift and four-state reset passed. The counter proof, the
+withdrawn-shape check on the final views and the instance report did not
+run on b27: ``make signoff`` runs them in a sub-make that does not hold the
+final database, and that sub-make began to rebuild from the tree stage
+(this clone's tree-stage inputs differ from r14's); it was stopped at 13:16,
+after it had rewritten 11_cts.odb in b27's copy. r14 ran all three on the
+same RTL and passed.
 
 So the block of b27 meets every sign-off check but misses our window skew
 check, and it was not built from a clean checkout: the issue's exit is not
