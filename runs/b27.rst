@@ -50,5 +50,5 @@ after it had rewritten 11_cts.odb in b27's copy. r14 ran all three on the
 same RTL and passed.
 
 So the block of b27 meets every sign-off check but misses our window skew
-check, and it was not built from a clean checkout: the issue's exit is not
-reached by it.
+check, and it was not built from a clean checkout: the README's exit
+criteria are not reached by it.
