@@ -119,6 +119,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # TREE
     # Only in the rounds before the last (tree_rounds).
+    set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
     if {$round <= $tree_rounds} {
         # LEAF PLACE
         # In the first round, leaf buffers far from their pins move to them
@@ -142,30 +143,22 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         # this session, a deleted instance made the next global route stop with a
         # segmentation fault in pin access (a test on run r01's routed database).
         # From the second round on the balance only inserts.
-        set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
         puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
             $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
-        # Then the window's buffers are sized to its median (flow/scripts/eco_trim.tcl).
-        puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
-        close $balance_report
-        puts [read [open $build_dir/reports/eco_balance_$round.txt]]
-    } else {
-        # WINDOW TRIM
-        # The repair-only rounds resize the window's tree buffers again on
-        # their own extraction, and insert and remove no pad. In run r11 the
-        # window's leaves drifted between the second round's trim and the
-        # extraction of sign-off: the older-entry leaves came 10 to 17 ps
-        # earlier than that trim had measured, the seen-bit leaves 0 to 5 ps
-        # and the macros' leaves 4 to 7 ps, and two small leaves that the
-        # second round had padded came last; the window spread over 33.6 ps
-        # at SS against 30. A resized buffer keeps the extracted wires of its
-        # nets (tried on run r11's routed database), so the repair after the
-        # trim times it on them.
-        set balance_report [open $build_dir/reports/eco_balance_$round.txt w]
-        puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
-        close $balance_report
-        puts [read [open $build_dir/reports/eco_balance_$round.txt]]
     }
+    # WINDOW TRIM
+    # In every round the window's buffers are then sized to its median
+    # (flow/scripts/eco_trim.tcl); the repair-only rounds insert and remove no
+    # pad. In run r11 the window's leaves drifted between the second round's
+    # trim and the extraction of sign-off: the older-entry leaves came 10 to
+    # 17 ps earlier than that trim had measured, the seen-bit leaves 0 to 5 ps
+    # and the macros' leaves 4 to 7 ps, and two small leaves that the second
+    # round had padded came last; the window spread over 33.6 ps at SS against
+    # 30. A resized buffer keeps the extracted wires of its nets (tried on run
+    # r11's routed database), so the repair after the trim times it on them.
+    puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
+    close $balance_report
+    puts [read [open $build_dir/reports/eco_balance_$round.txt]]
 
     # Slew and load with a margin, since the router changes the wires that
     # this repair judges: run r01 left 4 to 19 pins up to 0.35 ns at sign-off
