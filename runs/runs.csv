@@ -101,6 +101,9 @@ clean-checkout-estimate-under-extraction,r12,1486f10,6_final_signoff,12.2,0.0,6.
 eco-vt-stage-trial,b24,c87077f,16_eco_vt,12.2,,3.7,,,
 eco-vt-stage-trial,b25,473fa50,16_eco_vt,8.9,,-1.1,,,
 eco-vt-stage-trial,b25,473fa50,6_final_signoff,8.9,,-1.1,,0,
+clean-checkout-window-trim-stopped,r13,90af031,9_place_detail,14.9,0.0,,,,
+clean-checkout-window-trim-stopped,r13,90af031,12_repair,-0.0,-0.0,9.2,,,
+clean-checkout-window-trim-stopped,r13,90af031,13_global_route,-2.0,-2.4,-9.8,,,
 clean-checkout-window-trim-slow-split,r14,db470f5,9_place_detail,14.9,0.0,,,,
 clean-checkout-window-trim-slow-split,r14,db470f5,12_repair,-0.0,-0.0,9.2,,,
 clean-checkout-window-trim-slow-split,r14,db470f5,13_global_route,-2.0,-2.4,-9.8,,,

@@ -93,13 +93,13 @@ What changed since r11 (runs/r12.rst to r14.rst, b24.rst to b27.rst):
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | **open**: -8.7 ps at one endpoint (`u_regs.table_code[0]` to `u_regs.table_write_data[16]`); r12: +12.2 ps; trial b27 (r14's block after the eco_vt stage, not a clean checkout): +18.0 ps | sign-off slack |
+| Setup at SS, func | WNS >= 0 | **open**: -8.7 ps at one endpoint (`u_regs.table_code[0]` to `u_regs.table_write_data[16]`); r12 (1486f10): +12.2 ps; trial b27 (r14's block after the eco_vt stage of a2d7562, not a clean checkout): +18.0 ps | sign-off slack |
 | Setup at TT and FF, shift at every corner | WNS >= 0 | met (+219.0 ps at TT) | sign-off slack |
 | Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +10.5 / +10.1 / +8.1 ps at SS / TT / FF | sign-off slack |
 | Slew and capacitance | Liberty limits | met | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met, 76.9 / 72.9 / 72.1 ps; **open**: window 37.2 / 34.6 / 35.5 ps; r12: 77.1 and 37.7 ps at SS | `make check-clock_skew` |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met, 76.9 / 72.9 / 72.1 ps; **open**: window 37.2 / 34.6 / 35.5 ps; r12 (1486f10): 77.1 and 37.7 ps at SS | `make check-clock_skew` |
 | Clock-pin slew and port skew | sign-off limits | met: slew 43.8 ps at TT against 60; port skew 29.9 ps at SS against 50 | sign-off clocks |
-| Routing | no marker | none, no open, no short; r12: one M3 spacing marker at window macro g_ram[14] | sign-off routing |
+| Routing | no marker | none, no open, no short; r12 (1486f10): one M3 spacing marker at window macro g_ram[14] | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) at worst (estimate, macro power as specified) | sign-off ir |
 | Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.09 mW in the clock (estimate) | sign-off power |
