@@ -19,13 +19,23 @@ set cts_cluster_diameter 40
 # 336 uW, with output slews up to 157 ps. The tree builder's delay buffers
 # that drive more than one load stay BUFx12.
 set cts_pad_buffer BUFx4_ASAP7_75t_L
-set cts_pad_delay_ps 29                   ;# one pad in a padding chain, at SS
+# The balance counts a pad as the median delay of the tree's pads on the
+# parasitics loaded at the time (measured_pad_delay in
+# flow/scripts/clock_balance.tcl); cts_pad_delay_ps stands in when fewer than
+# ten pads are found.
+set cts_pad_delay_ps 29                   ;# ps at SS, one pad, when too few pads are measured
 # A leaf's register pins over more than cts_leaf_span (half perimeter of
 # their box) are split. Run r07 had 40: its two clock-pin slew misses (72.7 ps
 # at TT) sat on a leaf of three pins over 38.8 um, one of them 37 um from the
 # buffer (clock_split_14). With 35, run r09's tree stage split 145 leaves
 # (r07: 55), since the tree builder's clusters reach 40 um across.
 set cts_leaf_span 35                      ;# um
+# The window's leaves are split at a smaller span. On run r14's sign-off
+# extraction, the window leaves over 30 um spread their own pins by up to
+# 10.9 ps at SS (clock_split_9, 32.8 um: 525.8 to 536.7 ps, the window's
+# latest pin), and those under 27 um by at most 4.0 ps; the window is held
+# to 30 ps in all.
+set cts_window_leaf_span 25               ;# um, leaves whose pins are all u_window.*
 set cts_leaf_distance 15                  ;# um, x plus y from a leaf buffer to its pins' centre
 set cts_gate_distance 6                   ;# um, x plus y from a clock gate to its only buffer
 # Balance groups: a scope on instance names and the band either side of the

@@ -199,7 +199,9 @@ proc next_instance_number {prefix} {
 # with it. Run r01 had clock-pin slews up to 115 ps at TT on leaves spread
 # over 34 x 49 um; in run r02 the worst of them was left whole, since it also
 # held a dummy load.
-proc split_wide_leaves {root_net span_um report} {
+# With a scope (a pattern on instance names), only leaves whose pins all
+# belong to it are split.
+proc split_wide_leaves {root_net span_um report {scope *}} {
     global block
     set dbu [$block getDefUnits]
     set split 0
@@ -208,6 +210,14 @@ proc split_wide_leaves {root_net span_um report} {
         set pending [lassign $pending net]
         set sinks [leaf_pins $net]
         if {[llength $sinks] < 2} continue
+        set inside 1
+        foreach iterm $sinks {
+            if {![string match $scope [[$iterm getInst] getName]]} {
+                set inside 0
+                break
+            }
+        }
+        if {!$inside} continue
         lassign [median_split $sinks] width height kept moved
         if {($width + $height) / double($dbu) <= $span_um} continue
 
@@ -342,6 +352,50 @@ proc insert_pads {inst count} {
         $pad setPlacementStatus PLACED
         set inst $pad
     }
+}
+
+# PAD DELAY
+# The delay that one pad adds, measured on the parasitics loaded now: for
+# each pad in the tree below root_net that drives one load, the arrival at
+# that load's clock input less the arrival at the pad's input; the median of
+# these, or fallback_ps when fewer than pad_samples pads are found. The
+# balance moves a subtree by this much a pad. The constant that it replaces
+# (29 ps, a median read on run r07's wires before the pads became BUFx4)
+# fell short: on the sign-off extraction of run r14 the 231 pads added 25.7
+# to 47.2 ps, median 34.8 and 90th percentile 39.0, and the window leaves
+# padded in its second ECO round, judged 1 to 4 ps under the band, came last
+# at sign-off (clock_split_9, 10 and 119 at 524.5 to 536.7 ps against a
+# window median of 513.2).
+set pad_samples 10
+
+proc measured_pad_delay {root_net fallback_ps report} {
+    global pad_samples
+    set delays {}
+    foreach net [clock_nets_below $root_net] {
+        set pad [driver_of $net]
+        if {![is_pad_buffer $pad]} continue
+        set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {![is_tree_cell [$load getInst]] || $load ne [clock_input [$load getInst]]} continue
+        set before [clock_pin_arrival [$pad findITerm A]]
+        set after [clock_pin_arrival $load]
+        if {$before eq "" || $after eq ""} continue
+        lappend delays [expr {$after - $before}]
+    }
+    if {[llength $delays] < $pad_samples} {
+        puts $report [format "pad delay: %d pads measured, fewer than %d; %.1f ps counted" \
+            [llength $delays] $pad_samples $fallback_ps]
+        return $fallback_ps
+    }
+    set delays [lsort -real $delays]
+    set median [lindex $delays [expr {[llength $delays] / 2}]]
+    puts $report [format "pad delay: median %.1f ps over %d pads (%.1f to %.1f ps), counted a pad" \
+        $median [llength $delays] [lindex $delays 0] [lindex $delays end]]
+    return $median
 }
 
 # The arrivals of the given sinks that have one, their earliest, latest and

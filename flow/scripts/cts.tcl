@@ -89,6 +89,8 @@ foreach name $clock_port_nets {
     puts $split_report "leaves of $name moved to their pins: [center_leaves [[$block findBTerm $name] getNet] $cts_leaf_distance $split_report]"
     puts $split_report "gate buffers of $name moved to their gates: [move_gate_buffers [[$block findBTerm $name] getNet] $cts_gate_distance $split_report]"
 }
+# The window's leaves again, at their own smaller span (flow/backend.tcl).
+puts $split_report "window leaves split: [split_wide_leaves [[$block findBTerm clk] getNet] $cts_window_leaf_span $split_report u_window.*]"
 detailed_placement
 
 # BALANCE
@@ -102,7 +104,8 @@ set_propagated_clock [all_clocks]
 foreach pass {1 2 3 4} {
     estimate_parasitics -placement
     puts $split_report "pass $pass"
-    set changes [balance_pass [[$block findBTerm clk] getNet] $clock_balance_groups $cts_pad_delay_ps $split_report]
+    set pad_ps [measured_pad_delay [[$block findBTerm clk] getNet] $cts_pad_delay_ps $split_report]
+    set changes [balance_pass [[$block findBTerm clk] getNet] $clock_balance_groups $pad_ps $split_report]
     if {!$changes} break
     detailed_placement
 }
@@ -199,7 +202,8 @@ proc build_macro_row {name pin_groups candidates flops report} {
     lassign $best best_net arrival target
     [$root findITerm A] disconnect
     [$root findITerm A] connect $best_net
-    set pads [expr {max(0, int(floor(($target - $arrival) / $::cts_pad_delay_ps)))}]
+    set pad_ps [measured_pad_delay [[$::block findBTerm clk] getNet] $::cts_pad_delay_ps $report]
+    set pads [expr {max(0, int(floor(($target - $arrival) / $pad_ps)))}]
     if {$pads} {
         insert_pads $root $pads
     }
@@ -265,7 +269,8 @@ detailed_placement
 estimate_parasitics -placement
 set balance_report [open $build_dir/reports/clock_balance.txt a]
 puts $balance_report "with the macro rows"
-balance_pass [[$block findBTerm clk] getNet] $clock_balance_groups $cts_pad_delay_ps $balance_report
+set pad_ps [measured_pad_delay [[$block findBTerm clk] getNet] $cts_pad_delay_ps $balance_report]
+balance_pass [[$block findBTerm clk] getNet] $clock_balance_groups $pad_ps $balance_report
 close $balance_report
 detailed_placement
 estimate_parasitics -placement

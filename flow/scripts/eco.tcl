@@ -143,8 +143,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         # this session, a deleted instance made the next global route stop with a
         # segmentation fault in pin access (a test on run r01's routed database).
         # From the second round on the balance only inserts.
+        set pad_ps [measured_pad_delay [[$block findBTerm clk] getNet] $cts_pad_delay_ps $balance_report]
         puts $balance_report "pads inserted and removed: [balance_pass [[$block findBTerm clk] getNet] \
-            $clock_balance_groups $cts_pad_delay_ps $balance_report [expr {$round == 1}]]"
+            $clock_balance_groups $pad_ps $balance_report [expr {$round == 1}]]"
     }
     # WINDOW TRIM
     # In every round the window's buffers are then sized to its median

@@ -13,14 +13,24 @@
 # The trim resizes the buffers of a scope's subtrees, top-down, one at a time,
 # each to the buffer of the list whose subtree's clock pins come nearest the
 # scope's median on average, as measured on the loaded parasitics after the
-# swap; a subtree already within the tolerance is left. A smaller buffer is
+# swap; a subtree already within the tolerance is left. A buffer is
 # taken only while the slew at SS on its own net's pins stays at or under the
 # larger of trim_slew_ps and the slew it had. Leaves alone were not enough on
 # run r02's final database: each larger leaf buffer loaded the shared buffer
 # above, and the decision flops' leaves gained 10 ps each while the buffer
 # above lost as much (a test with leaves only: 39.0 to 36.7 ps). Top-down, the
 # shared buffer is sized first.
+# Every master of the list is tried, whichever way the subtree is off, since
+# a buffer's delay does not follow its drive: on run r14's sign-off
+# extraction at SS, window leaf clkbuf_leaf_15_window_clock (BUFx8, five
+# pins, 13.7 ps before the median) clocked its pins at a mean of 503.6 ps
+# with BUFx4, 499.6 with BUFx8, 498.8 with BUFx5, 493.4 with BUFx4f and 491.0
+# with BUFx6f, so the smaller masters that a list ordered by drive offered
+# it were all earlier, and the trim left it. BUFx2 to BUFx4 (BUFx4 is the
+# pad master, so pads are sized too) give the early subtrees later choices;
+# the slew cap holds them to light loads.
 set trim_masters {
+    BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
     BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
     BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
     BUFx24_ASAP7_75t_L
@@ -88,10 +98,7 @@ proc trim_tree {root_net groups report} {
             set best_error [expr {abs($before - $median)}]
             set best_mean $before
             set slew_cap [expr {max($slew, $trim_slew_ps)}]
-            # A late subtree tries the larger buffers, an early one the smaller.
-            set candidates [expr {$before > $median ? [lrange $trim_masters [expr {$position + 1}] end]
-                                                    : [lreverse [lrange $trim_masters 0 [expr {$position - 1}]]]}]
-            foreach name $candidates {
+            foreach name [lreplace $trim_masters $position $position] {
                 $driver swapMaster [$db findMaster $name]
                 lassign [subtree_reading $sinks $net] after after_slew
                 if {$after_slew <= $slew_cap && abs($after - $median) < $best_error} {
