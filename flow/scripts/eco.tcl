@@ -91,7 +91,8 @@ set eco_rounds 4
 # at u_regs.counter_read, +10 to -2.3 ps at four chain links). A repair-only
 # round on trial b13's routed block (trial b14) lost 3.1 ps of setup (+12.8 to
 # +9.7) and 1.3 ps of hold (+10.1 to +8.8) to the routing after it.
-# Two rounds change the tree, and two repair and trim the window's buffers.
+# Two rounds change the tree, and two repair and trim the window's buffers
+# (and only they trim).
 # In run r07 (two tree rounds and one repair-only round) the full reroute
 # after each round moved the worst setup slack from the repair's +10 ps to
 # -37.3, -19.1 and -14.5 ps, and the repair-only round lost the least. The
@@ -124,9 +125,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         # LEAF PLACE
         # In the first round, leaf buffers far from their pins move to them
         # again, and clock gates' buffers to their gates, as in the tree
-        # stage (flow/scripts/clock_balance.tcl); the balance and trim below
-        # judge the moved buffers on their old wires, and the second round on
-        # the new ones.
+        # stage (flow/scripts/clock_balance.tcl); the balance below judges
+        # the moved buffers on their old wires, and the second round on the
+        # new ones.
         if {$round == 1} {
             set move_report [open $build_dir/reports/eco_leaf_moves.txt w]
             puts $move_report "leaves moved to their pins: [center_leaves [[$block findBTerm clk] getNet] $cts_leaf_distance $move_report]"
@@ -148,16 +149,26 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
             $clock_balance_groups $pad_ps $balance_report [expr {$round == 1}]]"
     }
     # WINDOW TRIM
-    # In every round the window's buffers are then sized to its median
-    # (flow/scripts/eco_trim.tcl); the repair-only rounds insert and remove no
-    # pad. In run r11 the window's leaves drifted between the second round's
-    # trim and the extraction of sign-off: the older-entry leaves came 10 to
-    # 17 ps earlier than that trim had measured, the seen-bit leaves 0 to 5 ps
-    # and the macros' leaves 4 to 7 ps, and two small leaves that the second
-    # round had padded came last; the window spread over 33.6 ps at SS against
-    # 30. A resized buffer keeps the extracted wires of its nets (tried on run
-    # r11's routed database), so the repair after the trim times it on them.
-    puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
+    # In the repair-only rounds the window's buffers are sized to its median
+    # (flow/scripts/eco_trim.tcl); these rounds insert and remove no pad. A
+    # resized buffer keeps the extracted wires of its nets (tried on run r11's
+    # routed database), so the repair after the trim times it on them, and the
+    # trim judges a tree whose every net has the wires that the router made.
+    # The tree rounds do not trim: their leaf moves and pads leave nets whose
+    # wires the round's extraction does not hold, and a trim judged on them
+    # missed by 20 ps and more at the next extraction. Run r15 (commit
+    # 9a54613) resized 144 window buffers in its first round and read the
+    # window at 510.5 to 556.3 ps at the start of its second; run r16 (commit
+    # 91d47f4) resized 91, among them the window's root and its first level
+    # (BUFx12 to BUFx6f, BUFx16f and BUFx24), judged the window's median at
+    # 513.4 ps, and read the decision flops' leaves at 475 to 500 ps and the
+    # seen bits' at 522 to 528 at the start of its second round. In run r11
+    # the window's leaves also drifted between the second round's trim and the
+    # extraction of sign-off (the older-entry leaves 10 to 17 ps earlier than
+    # that trim had measured; 33.6 ps at SS against 30).
+    if {$round > $tree_rounds} {
+        puts $balance_report "buffers resized: [trim_tree [[$block findBTerm clk] getNet] $trim_groups $balance_report]"
+    }
     close $balance_report
     puts [read [open $build_dir/reports/eco_balance_$round.txt]]
 
