@@ -114,15 +114,6 @@ proc trim_tree {root_net groups report} {
                     [$driver getName] [llength $sinks] $original $best $before $best_mean]
             }
         }
-        # The scope as the trim leaves it, on the same parasitics.
-        set all [lsort -real [lmap iterm [register_pins $root_net 1] {
-            if {![string match $scope [[$iterm getInst] getName]]} continue
-            set value [judged_arrival $iterm]
-            if {$value eq ""} continue
-            set value
-        }]]
-        puts $report [format "  %s after the trim: %.1f to %.1f ps, median %.1f" \
-            $scope [lindex $all 0] [lindex $all end] [lindex $all [expr {[llength $all] / 2}]]]
     }
     return $changed
 }
