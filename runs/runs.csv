@@ -111,3 +111,16 @@ clean-checkout-window-trim-slow-split,r14,db470f5,15_eco,-8.7,,6.3,,0,
 clean-checkout-window-trim-slow-split,r14,db470f5,6_final_signoff,-8.7,-8.7,8.1,,0,
 balance-window-group-trial,b26,5c6fcf5,eco_round_2,-22.8,,0.4,,0,
 eco-vt-on-r14-trial,b27,a2d7562,16_eco_vt,18.0,,6.3,,,
+clean-checkout-eco-vt-window-group-stopped,r15,9a54613,9_place_detail,14.9,0.0,,,,
+clean-checkout-eco-vt-window-group-stopped,r15,9a54613,12_repair,-0.0,-0.0,8.9,,,
+clean-checkout-eco-vt-window-group-stopped,r15,9a54613,13_global_route,-12.1,-38.4,10.0,,,
+clean-checkout-measured-pad-trim-every-master,r16,91d47f4,9_place_detail,14.9,0.0,,,,
+clean-checkout-measured-pad-trim-every-master,r16,91d47f4,12_repair,-0.0,-0.0,9.0,,,
+clean-checkout-measured-pad-trim-every-master,r16,91d47f4,13_global_route,0.3,0.0,10.0,,,
+clean-checkout-measured-pad-trim-every-master,r16,91d47f4,15_eco,6.7,,5.4,,0,
+clean-checkout-measured-pad-trim-every-master,r16,91d47f4,6_final_signoff,6.7,0.0,5.4,,0,
+clean-checkout-trim-in-repair-rounds-only,r17,5027841,9_place_detail,14.9,0.0,,,,
+clean-checkout-trim-in-repair-rounds-only,r17,5027841,12_repair,-0.0,-0.0,9.0,,,
+clean-checkout-trim-in-repair-rounds-only,r17,5027841,13_global_route,0.3,0.0,10.0,,,
+clean-checkout-trim-in-repair-rounds-only,r17,5027841,15_eco,15.9,,5.2,,0,
+clean-checkout-trim-in-repair-rounds-only,r17,5027841,6_final_signoff,15.9,0.0,5.1,,0,

@@ -10,101 +10,83 @@ bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
 release that withdraws the two-port 128x64: the duplicate window uses sixteen
 two-port 64x64 macros.
 
-![Routed layout, run r14](runs/routed.png)
+![Routed layout, run r17](runs/routed.png)
 
-The picture is the GDS of run r14 (commit db470f5), signal metals M2 to M7
+The picture is the GDS of run r17 (commit 5027841), signal metals M2 to M7
 only: the window row on the north edge, the table row on the south, and M8
 and M9, which carry only the power grid, left out.
 
 ## Status
 
-The design is **not signed off from a clean checkout at this commit**. Two
-runs of `make signoff` from clean checkouts finished in this round of work,
-and a trial carried the newest stage onto the second:
+The design is **not signed off against the exit criteria**: no clean
+checkout has yet given SIGNOFF PASS with every one of our own checks
+passing. The best so far:
 
-- run r12 (runs/r12.rst), commit 1486f10: SIGNOFF FAIL on one M3 spacing
-  marker at a corner of window macro g_ram[14]. Setup (+12.2 ps), hold
-  (+6.9 ps), slew, clock-pin slew and port skew are met; the slack,
-  electrical and clocks checks failed only because their pending rows had
-  nothing left under them. Our skew check meets the block's 80 ps (77.1 ps)
-  and misses the window's 30 (37.7 ps); the idle ratio passes (12.71%).
-- run r14 (runs/r14.rst), commit db470f5: SIGNOFF FAIL with setup -8.7 ps at
-  one endpoint (open), no routing marker, hold, slew and clock checks met
-  (those two checks failed only on their pending rows). Skew: block 76.9
-  ps, window 37.2 ps at SS.
-- trial b27 (runs/b27.rst): the eco_vt stage of this commit on r14's ECO
-  database, then `make signoff` in a copy of r14's build folder (not a clean
-  checkout). 84 threshold-voltage swaps on the routed wires took setup from
-  -8.65 to +18.0 ps, and sign-off read **SIGNOFF PASS** (27 passed, with
-  this commit's pending list): setup +18.0 ps, hold +8.1 ps, every other
-  check as in r14. Our own window skew check still fails on r14's tree
-  (37.2 ps), so the exit criteria are not met, and b27 is not a clean
-  checkout.
+- run r16 (runs/r16.rst), `make signoff` in a clean checkout of commit
+  91d47f4: **SIGNOFF PASS** (27 passed), the first from a clean checkout.
+  Every own check passes but the window subtree's skew: 32.5 / 28.2 / 30.3
+  ps at SS / TT / FF against 30. The block's skew fell to 64.3 ps at SS
+  (r14: 76.9).
+- run r17 (runs/r17.rst), a clean checkout of commit 5027841, whose flow
+  this commit keeps: **SIGNOFF PASS** (27 passed), setup +15.9 ps. Every
+  own check passes but the window's skew at FF: 28.6 / 29.7 / **35.0** ps at
+  SS / TT / FF against 30. The window trim judges SS only, and the weak
+  buffers that it chose to delay early leaves at SS lose that delay at FF,
+  while the east leaves, whose delay is mostly wire, stay late.
 
-This commit's flow is r14's with two changes that no clean checkout has
-run yet:
+Run r15 (runs/r15.rst, commit 9a54613) was stopped in its third ECO round.
+Trial b28 (runs/b28.rst) ran the window trim with the clock gates sized on
+r16's routed block and was stopped in its third round; it is not a clean
+checkout.
 
-- the eco_vt stage (flow/scripts/eco_vt.tcl, commits 3a17b0e and 473fa50):
-  after the last ECO route, cells on the failing data paths are made one
-  flavour faster (RVT to LVT to SLVT) by odb on the extracted wires, with no
-  new route, since the flavours' layouts differ only in their implant
-  layers; the slack it reaches is the slack that sign-off reads (trial b25
-  on r11's block: -24.6 to +8.9 ps, and sign-off read +8.9 ps with lvs, drc
-  and routing clean);
-- the clock balance leaves parts of the window's tree to the window's own
-  group (commit 7977401): in r11, r12 and r14 the window's latest leaves had
-  been padded in the second ECO round by the whole block's group, whose band
-  is 40 ps wide. Trial b26 (this commit's ECO on r12's routed block) read
-  the window at 35.1 ps after its second round, against 37.7 ps in r14 at
-  the same point; it did not finish in this round of work.
+What changed since r14 (runs/r14.rst), each with the run that showed its
+need:
 
-Besides trial b27, the only SIGNOFF PASS so far is run r04 (runs/r04.rst),
-`make signoff` at commit eeb4d1d in a copy of an earlier run's build folder,
-not a clean checkout either, with an earlier flow (below).
+- The eco_vt stage (flow/scripts/eco_vt.tcl): after the last ECO route,
+  cells on the failing data paths are made one flavour faster (RVT to LVT
+  to SLVT) by odb on the extracted wires, with no new route (trials b25 and
+  b27; r16 had nothing for it to do).
+- The clock balance counts a pad at the median delay of the tree's pads on
+  the parasitics loaded at the time (r14's sign-off extraction: 35.0 ps
+  against the 29 counted), and leaves subtrees whose pins all belong to a
+  later group's scope (the window) to that group (r11, r12, r14).
+- The window trim tries every buffer master whichever way a subtree is
+  off, BUFx2 to BUFx4 and the pads among them, since a buffer's delay does
+  not follow its drive; it runs in the ECO stage's repair-only rounds only
+  (commit 5027841; r15 and r16 read the window 20 ps and more away from
+  what their first-round trims had judged).
+- The tree stage splits the window's leaves at 25 um, the rest at 35 um.
+- `make clock-leaves`, a report of a scope's clock pins by leaf with each
+  leaf's chain of tree cells (scripts/clock_leaves.tcl).
+
+The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
+outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
+202.932 x 135.540 um. r17's block holds 49,057 instances against the
+planned 50,000: 35,595 from synthesis with scan (37,542 cells synthesized,
+as sign-off counts them), 2,714 clock tree cells, 929 delay cells on scan
+links, 934 hold delay cells, 3,722 repair buffers, 5,140 taps and end caps
+and 23 macros, with 365,180 fillers apart (r16: 49,021).
 
 Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
 setup by 8.0 ps and failed two of our own checks; no hand-off views were
 built from a later run.
 
-The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
-outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. r14's block holds 48,950 instances against the
-planned 50,000: 35,595 from synthesis with scan (37,542 cells synthesized, as
-sign-off counts them), 2,661 clock tree cells, 908 delay cells on scan
-links, 863 hold delay cells, 3,760 repair buffers, 5,140 taps and end caps
-and 23 macros, with 365,375 fillers apart.
-
-What changed since r11 (runs/r12.rst to r14.rst, b24.rst to b27.rst):
-
-- Each ECO round reads the placement estimate under its extraction, so that
-  the resizer no longer times the nets it changes with no wire (EST-0027: 12
-  warnings in r11, none in r12 and r14). The last round lost 28.1 ps (r12)
-  and 48.9 ps (r14) to its reroute, against 50.6 in r11.
-- Dummy loads follow their leaf buffers in the tree stage: the clock-pin
-  slew misses of r09 and r11 are gone in r12 and r14.
-- The repair-only rounds trim the window's buffers on their own extraction
-  and split nets that repair_design leaves slow; every round's routed block
-  is kept.
-- The eco_vt stage and the window's balance groups (above), and
-  `make clock-leaves`, a report of a scope's clock pins by leaf with each
-  leaf's chain of tree cells (scripts/clock_leaves.tcl).
-
-| Target | Limit | Measured, run r14 (commit db470f5) | Source |
+| Target | Limit | Measured, run r17 (commit 5027841) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | **open**: -8.7 ps at one endpoint (`u_regs.table_code[0]` to `u_regs.table_write_data[16]`); r12 (1486f10): +12.2 ps; trial b27 (r14's block after the eco_vt stage of a2d7562, not a clean checkout): +18.0 ps | sign-off slack |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+219.0 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +10.5 / +10.1 / +8.1 ps at SS / TT / FF | sign-off slack |
+| Setup at SS, func | WNS >= 0 | met: +15.9 ps (`u_regs.table_code[0]` to `u_regs.table_write_data[36]`; paths in runs/r17_paths.txt); r16: +6.7 ps | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+177.8 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +11.9 / +14.0 / +5.1 ps at SS / TT / FF | sign-off slack |
 | Slew and capacitance | Liberty limits | met | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met, 76.9 / 72.9 / 72.1 ps; **open**: window 37.2 / 34.6 / 35.5 ps; r12 (1486f10): 77.1 and 37.7 ps at SS | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | met: slew 43.8 ps at TT against 60; port skew 29.9 ps at SS against 50 | sign-off clocks |
-| Routing | no marker | none, no open, no short; r12 (1486f10): one M3 spacing marker at window macro g_ram[14] | sign-off routing |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met, 66.1 / 58.6 / 55.8 ps; window met at SS and TT, 28.6 / 29.7 ps, **open** at FF, 35.0 ps; r16 (91d47f4): window 32.5 / 28.2 / 30.3 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | met: slew 42.8 ps against 60; port skew 27.6 ps at SS against 50 | sign-off clocks |
+| Routing | no marker | none, no open, no short | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) at worst (estimate, macro power as specified) | sign-off ir |
-| Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.09 mW in the clock (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 12.71% (0.607 of 4.780 mW, estimate) | `make check-idle_power` |
-| SLVT share | at most 32% | 17.46% of 43,787 cells | `make check-slvt_share` |
+| Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.11 mW in the clock (estimate) | sign-off power |
+| Idle power ratio at TT | at most 15% | 12.69% (0.609 of 4.797 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 17.31% of 43,894 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
@@ -117,9 +99,12 @@ What changed since r11 (runs/r12.rst to r14.rst, b24.rst to b27.rst):
 | Gate-level runs on the synthesized and final netlists | every run | 24 of 24 | sign-off gatesim |
 | Equivalence, structure, crossings | pass | pass | sign-off |
 
-Run r04's figures, the one SIGNOFF PASS, are in runs/r04.rst: setup +8.5
-ps, hold +8.9 ps, clock-pin slew 56.8 ps, skew 50.1 / 43.9 / 41.7 ps with
-the window at 18.1 / 22.5 / 27.7 ps, idle ratio 14.50%.
+Earlier clean checkouts: r12 (commit 1486f10) failed sign-off on one M3
+spacing marker at window macro g_ram[14] and read the window at 37.7 ps;
+r14 (commit db470f5) missed setup by 8.7 ps at one endpoint and read the
+window at 37.2 ps. Run r04's figures, from a copy of an earlier run's build
+folder, are in runs/r04.rst: window 18.1 / 22.5 / 27.7 ps with an earlier
+flow.
 
 ## Layout of the repository
 
@@ -136,7 +121,7 @@ the window at 18.1 / 22.5 / 27.7 ps, idle ratio 14.50%.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/config.tcl` and `flow/backend.tcl`, constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
 | `scripts/` | our own checks: floorplan, withdrawn shape, four-state reset, scan shift, clock skew, SLVT share, idle power (`make own-checks`); the clock-leaves report (`make clock-leaves`) |
-| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last in trial b27), run records and layout pictures |
+| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last from run r17), run records and layout pictures |
 | `tests/cases/` | test inputs written for this project |
 
 ## Building and testing
@@ -158,11 +143,11 @@ rounds on extracted wires, threshold-voltage swaps on the final wires, fill),
 runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
-formal-counters-bad`) and the instance report. Run r12, from a clean
-checkout at 8 threads with another run beside it, took 46 minutes from
-synthesis to detailed routing, 108 minutes for the four ECO rounds, 23 for
-the sign-off run and about 20 for our own checks; the eco_vt stage took 4
-minutes on r14's block (trial b27). The repair
+formal-counters-bad`) and the instance report. Run r16, from a clean
+checkout at 8 threads on seven cores with another run beside it, took 54
+minutes from synthesis to detailed routing, 130 minutes for the four ECO
+rounds, 2 for the eco_vt stage, 21 for the sign-off run and about 14 for our
+own checks. The repair
 after the tree took 4 to 10 minutes in most runs, but 160 minutes in r02, and
 r05 was stopped after 91 minutes in it.
 
@@ -191,8 +176,8 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r14 reads 0.607 mW idle and 4.780
-   mW at load, 12.71% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
+   window, with macro power left out. Run r17 reads 0.609 mW idle and 4.797
+   mW at load, 12.69% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
    mW, 15.93%). It is an estimate, since the macros' Liberty is an abstract.
 
 ## Open items
@@ -220,36 +205,48 @@ Run r04 closed the misses that r01 to r03 left; each took several attempts:
 
 Run r07, the first clean-checkout run that reached sign-off, opened
 setup, slew, clock-pin slew and skew again; r04's figures were not repeated
-from a clean checkout. Runs r09, r11, r12 and r14 closed all of them but
-the window's skew and, in r14, setup at one endpoint (above): hold, slew,
-clock-pin slew, port skew and the block's skew are met in r14, and setup was
-met in r12.
+from a clean checkout. Runs r09 to r17 closed all of them but the window's
+skew: r16 and r17 meet every sign-off check and every own check but that
+one.
 
 What is still open or weak:
 
-- The window subtree's skew: 37.2 / 34.6 / 35.5 ps in r14 and 37.7 ps at SS
-  in r12, against 30 (signoff/pending). Traced with `make clock-leaves`: the
-  latest window leaves are those padded in the second ECO round, by the
-  whole block's balance group (r11, r12, r14) or, once 7977401 left the
-  window's parts to the window's own group, by that group (trial b26); a
-  pad's real delay there is 27 to 36 ps against the 29 ps counted, and the
-  routes after it move the leaves by up to 17 ps. Attempts: the window trim
-  on extracted wires (r02 to r04: 27.7 ps at worst in r04, not a clean
-  checkout); the trim again in the repair-only rounds (r14: 17 and 3
-  buffers moved, 37.2 ps); the window left to its own group (b26: 35.1 ps
-  after its second round against 37.7 in r14, not finished). Not yet tried:
-  no window pads in the last tree round, or a narrower window band.
+- The window subtree's skew (signoff/pending): 28.6 / 29.7 / 35.0 ps at
+  SS / TT / FF in r17 and 32.5 / 28.2 / 30.3 ps in r16, against 30. Attempts, each recorded: the window trim on extracted
+  wires (r02 to r04: 27.7 ps at worst in r04, not a clean checkout); the
+  trim again in the repair-only rounds (r14: 37.2 ps); the window's parts of
+  the tree left to its own balance group (b26, r15: the second round read
+  45.8 ps); the measured pad delay, the trim over every buffer master and
+  the pads, and 25 um window leaves (r16: 32.5 ps); the trim in the
+  repair-only rounds only (r17: 28.6 / 29.7 / 35.0 ps, met at SS and TT,
+  failed at FF). In r16 both ends are subtrees
+  that no buffer master moves: a one-pin leaf that the 25 um split left
+  (490.5 ps; 478.1 to 490.4 ps over every master) and seen-bit group 8
+  behind its ICGx1 clock gate (523.0 ps). In r17 the trim judged SS alone
+  and bought lateness with weak buffers, which lose it at FF (runs/r17.rst).
+  Trial b28 also sized the window's clock gates (ICGx1 to ICGx5, R flavour)
+  on r16's routed block: the late groups came in, but the spread at its
+  third round stayed 36.4 ps, as in r16 (runs/b28.rst); no commit holds it.
+  Next, with their reasons in those records: a trim that judges SS and FF
+  together, a least number of pins for a split window leaf, and a trim in
+  the tree stage on placement estimates.
+- The block's skew meets 80 ps: 64.3 ps at SS in r16, 66.1 in r17 (76.9
+  in r14). Its
+  latest pins still sit behind u_regs.g_stage[2]'s clock gate, whose first
+  buffer at x = 148.6 um drives leaves at x = 112 um (127 ps of slew at
+  their inputs in r14). Not mended.
 - Setup after the last ECO route: the reroute of every signal net lost 28.1
-  ps (r12) and 48.9 ps (r14) of the last round's +40 ps repair. The eco_vt
-  stage repairs on the final wires without routing again (trials b25 and
-  b27); no clean checkout has run it yet.
+  ps (r12), 48.9 ps (r14), 33.6 ps (r16, +40.3 to +6.7) and 22.1 ps (r17,
+  +38.0 to +15.9) of the last round's repair. The eco_vt stage repairs on the final wires without routing again;
+  it closed r14's block in trial b27 and had nothing to do in r16 (+6.7 ps)
+  or r17 (+15.9 ps).
 - r12 ended with one M3 spacing marker: a via stack 27 nm under the edge of
   window macro g_ram[14] (runs/r12.rst). Rows keep 0.5 um from every macro,
   but routing has no margin there; a routing margin on M3 round the macros
-  was not made. r14 and the runs before r12 had no marker.
-- The block's skew meets 80 ps by a few picoseconds (76.9 ps in r14): its
-  latest pins sit behind u_regs.g_stage[2]'s clock gate, which stands 37 um
-  from its leaves, so its first buffer's net takes 77 ps. Not mended.
+  was not made. r14, r16 and r17 had no marker.
+- Hold at FF is met by 5.4 ps in r16 and 5.1 ps in r17
+  (u_ingress.e0_handle[3] to u_ingress.e1_handle[3]), against a repair
+  margin of 10 ps.
 - The ECO stage's first two rounds still lose 40 to 58 ps each to their
   reroutes, and the rounds take about two hours at 8 threads.
 - RSZ-0074 stopped r06's third ECO round (r07's three rounds did not meet
@@ -269,7 +266,8 @@ What is still open or weak:
   updates after moves and undos; which netlists do this is not known.
 - Release 1.0 and its hand-off views are r01's; no views were built from a
   later run.
-- The window trim judges the window at SS only.
+- The window trim judges the window at SS only; in r17 that left the
+  window at 35.0 ps at FF (above).
 - Routing only the touched nets after a repair left 813,542 router markers
   at 30% of the first pass (trial b14a), as in run b10, and 905,209 with 36
   touched nets (trial b19), whose track assignment took up every net's
