@@ -45,7 +45,7 @@ need:
 - The eco_vt stage (flow/scripts/eco_vt.tcl): after the last ECO route,
   cells on the failing data paths are made one flavour faster (RVT to LVT
   to SLVT) by odb on the extracted wires, with no new route (trials b25 and
-  b27; r16 had nothing for it to do).
+  b27; r16 and r17 had nothing for it to do).
 - The clock balance counts a pad at the median delay of the tree's pads on
   the parasitics loaded at the time (r14's sign-off extraction: 35.0 ps
   against the 29 counted), and leaves subtrees whose pins all belong to a
