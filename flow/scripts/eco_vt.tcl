@@ -21,10 +21,15 @@
 # LVT to RVT slowed place5513, a BUFx3, from 56.3 to 70.6 ps on r11's block);
 # clock-tree cells, registers, clock gates and latches keep their flavour.
 # Then the swapped cells on any path that misses hold are put back, and the
-# stage prints what it leaves. Sign-off read the stage's own setup figures on
+# stage prints what it leaves.
+# Ahead of these passes, the window's tree cells are trimmed by flavour to
+# the window's skew at SS and FF (flow/scripts/vt_trim.tcl), so that the
+# passes judge the clock arrivals that sign-off reads. Sign-off read the stage's own setup figures on
 # run r11's block (+8.9 ps, trial b25) and run r14's (+18.0 ps, trial b27).
 source flow/scripts/tech.tcl
 source flow/backend.tcl
+source flow/scripts/clock_balance.tcl
+source flow/scripts/vt_trim.tcl
 set_thread_count $thread_count
 read_libraries {ss ff}
 read_db $build_dir/15_eco.odb
@@ -112,10 +117,18 @@ proc path_cells {min_max slack_max count corner} {
     return $cells
 }
 
-set original {}
 set routed_before [routed_nets]
 set instances_before [llength [$block getInsts]]
 puts [format "start: setup %s ps, hold %s ps" [slack max] [slack min]]
+
+# WINDOW FLAVOUR TRIM
+set trim_report [open $build_dir/reports/eco_vt_trim.txt w]
+vt_trim [[$block findBTerm clk] getNet] $trim_report
+close $trim_report
+puts [read [open $build_dir/reports/eco_vt_trim.txt]]
+
+# SETUP PASSES
+set original {}
 for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
     if {[slack max] >= $eco_vt_target_ps} break
     set swapped 0
