@@ -8,10 +8,13 @@ on a 1.0 GHz core clock and a 100 MHz APB clock. Its function and the cycle of
 every event at its ports are given in *Ridgway-MAG interface*, and the
 structure and budgets behind them in *Ridgway-MAG plan*.
 
-The block is not signed off (see Open items). Every measured figure below
-comes from run r01, the release run (``make signoff`` from a clean checkout),
-and from its views as read back in run v02. These figures sit in the tables
-marked *run r01*. Figures in other tables are targets and constraints.
+The block is signed off: run r18, ``make signoff`` from a clean checkout of
+commit e63c73b, reads SIGNOFF PASS and passes every check of our own, and
+``signoff run --release`` on its database reads SIGNOFF PASS too. Every
+measured figure below comes from run r18, the release run, and from its views
+as read back in run v03. These figures sit in the tables marked *run r18*.
+Figures in other tables are targets and constraints. What remains weak is
+listed under Open items.
 
 Views
 -----
@@ -60,7 +63,7 @@ where the duplicate window's macros stand. Each pin is 0.024 um wide and
 reaches 0.240 um in from the die edge, on a 0.048 um track pitch. The positions
 are pin centres along the edge, measured from the die's lower left corner.
 
-.. list-table:: Signal pins (run r01)
+.. list-table:: Signal pins (run r18)
    :header-rows: 1
 
    * - Edge
@@ -132,18 +135,18 @@ synchronized by its own clock.
      - 100 MHz
      - setup 30 ps, hold 8 ps
 
-.. list-table:: Clock pins (run r01)
+.. list-table:: Clock pins (run r18)
    :header-rows: 1
 
    * - Clock
      - Pin capacitance, SS / TT / FF (fF)
      - Mean insertion delay, SS / TT / FF (ps)
    * - ``clk``
-     - 16.4 / 16.6 / 16.9
-     - 468.6 / 341.4 / 270.8
+     - 9.6 / 9.7 / 9.9
+     - 480.8 / 349.8 / 275.6
    * - ``pclk``
-     - 7.3 / 7.5 / 7.7
-     - 151.0 / 109.2 / 86.6
+     - 10.9 / 11.0 / 11.2
+     - 169.6 / 121.7 / 94.9
 
 The capacitances are those of the timing models, and the insertion delays the
 mean clock arrival at the port registers in the sign-off run.
@@ -212,9 +215,9 @@ Port budgets
 Every port is taken to be driven by a BUFx4_ASAP7_75t_R and to see a 10 fF
 load. A budget is the time left to the outside, given as the external delay
 against the port's clock, late and early. The SDC references these delays to a
-register near the mean clock arrival inside the block (``u_tap.entry[618]``
-for ``clk``, ``u_apb.ack_seen`` for ``pclk``, chosen on the TT wires as the
-sign-off run chooses them at TT). The outside's time is therefore counted from
+register near the mean clock arrival inside the block
+(``u_window.e4_present[3]`` for ``clk``, ``u_apb.request_data[0]`` for
+``pclk``, chosen on the TT wires as the sign-off run chooses them at TT). The outside's time is therefore counted from
 that arrival, not from the edge at the clock pin.
 
 .. list-table:: Port budgets
@@ -264,7 +267,7 @@ long after that edge it must stay. Clock to output is the arrival at the pin
 after the edge, late and early, with 10 fF. Each figure is the worst port of
 its group.
 
-.. list-table:: Timing at the pins in ps, SS / TT / FF (run r01)
+.. list-table:: Timing at the pins in ps, SS / TT / FF (run r18)
    :header-rows: 1
 
    * - Ports
@@ -273,35 +276,35 @@ its group.
      - Clock to output, late
      - Clock to output, early
    * - descriptor
-     - -3.0 / -2.4 / -2.3
-     - 408.2 / 301.3 / 244.0
-     - 791.1 / 575.8 / 455.0
-     - 599.4 / 438.9 / 348.7
+     - -0.1 / -1.9 / 0.1
+     - 346.6 / 266.5 / 216.7
+     - 842.4 / 620.6 / 493.0
+     - 631.5 / 463.7 / 364.4
    * - record
-     - 20.3 / 16.8 / 12.1
-     - 391.7 / 296.1 / 242.7
-     - 835.0 / 611.0 / 485.5
-     - 523.2 / 379.8 / 299.1
+     - 38.5 / 21.9 / 13.1
+     - 365.0 / 273.3 / 220.9
+     - 830.1 / 598.1 / 464.7
+     - 541.3 / 391.3 / 305.3
    * - APB
-     - 340.3 / 237.4 / 180.7
-     - 112.0 / 80.0 / 67.9
-     - 451.5 / 318.2 / 243.6
-     - 270.7 / 193.9 / 150.1
+     - 357.8 / 242.4 / 187.4
+     - 116.7 / 84.9 / 71.8
+     - 421.9 / 293.0 / 221.9
+     - 274.3 / 195.2 / 149.5
 
 Timing model
 ~~~~~~~~~~~~
 
 The models cover the functional mode only. Shift timing at the chip uses the
 netlist, the SPEF and the shift SDC. Read beside the block's own figures (run
-v02, on the views of run r01), the models differ in three ways, and the chip's
+v03, on the views of run r18), the models differ in three ways, and the chip's
 timing should allow for them:
 
-- Setup and hold at the inputs are 7 to 38 ps less demanding in the model,
+- Setup and hold at the inputs are 6 to 40 ps less demanding in the model,
   because its check arcs carry no OCV derate.
-- The late clock to output is 10 to 20 ps later in the model, which is safe.
+- The late clock to output is 10 to 19 ps later in the model, which is safe.
 - The model has one clock-to-output table per output, made from the latest
   path. Its early clock to output is that table less the early derate, which
-  places the edge up to 116 ps later than the block does (``in_ready`` at SS).
+  places the edge up to 138 ps later than the block does (``in_ready`` at SS).
   Hold at the chip's flops that capture the block's outputs is therefore
   judged against the early figures above, or on the netlist with its SPEF.
 
@@ -318,7 +321,7 @@ chain holds flops of one clock, and each ``scan_out`` is the last flop of its
 chain ANDed with ``scan_en``. Both clocks shift at 100 MHz with 5 ns budgets
 on every port.
 
-.. list-table:: Scan chains of the hand-off netlist (run r01)
+.. list-table:: Scan chains of the hand-off netlist (run r18)
    :header-rows: 1
 
    * - Chains
@@ -349,7 +352,7 @@ signals, and M8 and M9 carry power alone (*Ridgway-MAG plan*, section Power).
 The block's pins are its M9 straps, which run north to south over the whole
 core height.
 
-.. list-table:: Power pins (run r01)
+.. list-table:: Power pins (run r18)
    :header-rows: 1
 
    * - Net
@@ -383,7 +386,7 @@ supply to every cell. The block's own analysis feeds its grid at the M9 pins,
 so its drop is counted from the pins inward and the rest of the 3% is left to
 the chip's grid up to the pins.
 
-.. list-table:: Static drop at the workload (run r01, estimate)
+.. list-table:: Static drop at the workload (run r18, estimate)
    :header-rows: 1
 
    * - Rail
@@ -395,24 +398,24 @@ the chip's grid up to the pins.
      - 71%
      - 6.1 mV (0.88%)
    * - ``VSS``
-     - 11.5 mV (1.64%)
+     - 11.4 mV (1.64%)
      - 55%
-     - 9.5 mV (1.36%)
+     - 9.6 mV (1.36%)
 
-.. list-table:: Power at TT (run r01, estimate)
+.. list-table:: Power at TT (run r18, estimate)
    :header-rows: 1
 
    * - Condition
      - Power
      - Source
    * - workload, whole block
-     - 101.4 mW, of which 96.0 mW in the SRAM macros
+     - 101.5 mW, of which 96.0 mW in the SRAM macros
      - sign-off power
    * - workload, standard cells
-     - 4.771 mW
+     - 4.798 mW
      - idle power check
    * - idle, standard cells
-     - 0.719 mW, 15.07% of the workload figure, over the 15% limit
+     - 0.609 mW, 12.68% of the workload figure, under the 15% limit
      - idle power check
    * - idle, SRAM macros
      - not measured
@@ -424,7 +427,7 @@ SRAM release
 The block is built for the SRAM release that withdraws the two-port
 fakeregfile_128x64. It uses seven fakeram_256x64 (VLAN, class and flow tables)
 and sixteen fakeregfile_64x64 (the duplicate window). No view names the
-withdrawn macro. Each view script stops if one does, and run v02 checked all
+withdrawn macro. Each view script stops if one does, and run v03 checked all
 eleven files.
 
 Estimates
@@ -437,29 +440,28 @@ estimates:
 
 - setup and hold on every path through a macro, the window's decision loop
   among them
-- the macro power, 96.0 of the 101.4 mW, and with it the workload power and
+- the macro power, 96.0 of the 101.5 mW, and with it the workload power and
   the static drop
-- the idle power ratio of 15.07%
+- the idle power ratio of 12.68%
 - the clock skew between macro clock pins
 
 Open items
 ----------
 
-The open items of the block are those in *Ridgway-MAG*, section Open items,
-with the figures of run r01:
+Run r18 meets every sign-off check and every check of our own. What remains
+weak, with the figures of run r18 (*Ridgway-MAG*, section Open items):
 
-- Setup at SS misses by 8.0 ps at 72 endpoints. The worst run from
-  ``u_regs.counter_read`` into the counters' high parts. The window's decision loop meets setup.
-- 4 to 19 pins are a little over the 0.32 ns slew limit (worst 0.350 ns at FF).
-- Clock-pin slew reaches 114.8 ps at TT against a limit of 60 ps at 64 pins.
-  Port-register skew is met.
-- Clock skew is 98.0 ps at SS against 80 (TT and FF pass), and the window
-  subtree reads 47.9, 37.7 and 33.2 ps at SS, TT and FF against 30.
-- The idle power ratio reads 15.07% against the 15% limit (estimate).
+- Hold at FF is met by 5.2 ps, from ``u_ingress.e0_handle[3]`` to
+  ``u_ingress.e1_handle[3]``, against the 10 ps that the flow's hold repair
+  aims at. Timing at the chip, with the chip's own parasitics round the
+  block, may read it tighter.
+- Setup at SS is met by 14.0 ps and the window subtree's skew by 4.9 ps at
+  FF (25.1 ps against 30). Both rest on the SRAMs' typical views
+  (Estimates).
 - Two mutants of the counters' shared high-part incrementer survive the
   bench. The counter proof fails on both.
 
-The views add items of their own, measured in run v02:
+The views add items of their own, measured in run v03:
 
 - The models' check arcs carry no OCV derate, and their early clock to output
   follows the latest path (see Timing model).

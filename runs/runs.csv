@@ -124,3 +124,11 @@ clean-checkout-trim-in-repair-rounds-only,r17,5027841,12_repair,-0.0,-0.0,9.0,,,
 clean-checkout-trim-in-repair-rounds-only,r17,5027841,13_global_route,0.3,0.0,10.0,,,
 clean-checkout-trim-in-repair-rounds-only,r17,5027841,15_eco,15.9,,5.2,,0,
 clean-checkout-trim-in-repair-rounds-only,r17,5027841,6_final_signoff,15.9,0.0,5.1,,0,
+flavour-trim-on-r17-eco-copy,b29,e63c73b,16_eco_vt,12.2,,5.1,,,
+flavour-trim-on-r17-eco-copy,b29,e63c73b,6_final_signoff,12.2,0.0,5.1,,0,
+clean-checkout-window-flavour-trim,r18,e63c73b,9_place_detail,14.9,0.0,,,,
+clean-checkout-window-flavour-trim,r18,e63c73b,12_repair,-0.0,-0.0,9.0,,,
+clean-checkout-window-flavour-trim,r18,e63c73b,13_global_route,0.3,0.0,10.0,,,
+clean-checkout-window-flavour-trim,r18,e63c73b,15_eco,14.1,,5.2,,0,
+clean-checkout-window-flavour-trim,r18,e63c73b,16_eco_vt,14.0,,5.2,,0,
+clean-checkout-window-flavour-trim,r18,e63c73b,6_final_signoff,14.0,0.0,5.2,,0,

@@ -10,83 +10,63 @@ bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
 release that withdraws the two-port 128x64: the duplicate window uses sixteen
 two-port 64x64 macros.
 
-![Routed layout, run r17](runs/routed.png)
+![Routed layout, run r18](runs/routed.png)
 
-The picture is the GDS of run r17 (commit 5027841), signal metals M2 to M7
+The picture is the GDS of run r18 (commit e63c73b), signal metals M2 to M7
 only: the window row on the north edge, the table row on the south, and M8
 and M9, which carry only the power grid, left out.
 
 ## Status
 
-The design is **not signed off against the exit criteria**: no clean
-checkout has yet given SIGNOFF PASS with every one of our own checks
-passing. The best so far:
+The design meets its exit criteria. Run r18 (runs/r18.rst), `make
+signoff` in a clean checkout of commit e63c73b, reads **SIGNOFF PASS** (27
+passed), and every one of our own checks passes: the window subtree's skew
+is 22.0 / 21.5 / 25.1 ps at SS / TT / FF against 30, the block's 65.8 /
+58.2 / 55.5 ps against 80. `signoff run --release` on r18's database reads
+SIGNOFF PASS (29 passed), and release 1.1 with its hand-off views is cut
+from it (Release 1.1, below). The flow of this commit is r18's.
 
-- run r16 (runs/r16.rst), `make signoff` in a clean checkout of commit
-  91d47f4: **SIGNOFF PASS** (27 passed), the first from a clean checkout.
-  Every own check passes but the window subtree's skew: 32.5 / 28.2 / 30.3
-  ps at SS / TT / FF against 30. The block's skew fell to 64.3 ps at SS
-  (r14: 76.9).
-- run r17 (runs/r17.rst), a clean checkout of commit 5027841, whose flow
-  this commit keeps: **SIGNOFF PASS** (27 passed), setup +15.9 ps. Every
-  own check passes but the window's skew at FF: 28.6 / 29.7 / **35.0** ps at
-  SS / TT / FF against 30. The window trim judges SS only, and the weak
-  buffers that it chose to delay early leaves at SS lose that delay at FF,
-  while the east leaves, whose delay is mostly wire, stay late.
+What changed since r17 (runs/r17.rst), which read the window at 28.6 /
+29.7 / 35.0 ps:
 
-Run r15 (runs/r15.rst, commit 9a54613) was stopped in its third ECO round.
-Trial b28 (runs/b28.rst) ran the window trim with the clock gates sized on
-r16's routed block and was stopped in its third round; it is not a clean
-checkout.
+- The window flavour trim (flow/scripts/vt_trim.tcl) in the eco_vt stage:
+  on the routed wires of the last ECO round, window tree cells are swapped
+  between the kit's threshold-voltage flavours, whose layouts differ in
+  the implant layers alone, so no wire changes. It judges the window's
+  clock pins at SS and at FF, each at its own late arrival, on the stage's
+  own extraction, which read the window as sign-off's did in r17 and r18. In r18 it made 11 swaps (seven BUFx4
+  leaves to RVT, four buffers to SLVT) and took the window from 28.6 /
+  35.0 ps to 22.0 / 25.1 ps at SS / FF; setup went from +14.1 to +14.0 ps.
+  Probes on r16's and r17's routed blocks came first; trial b29
+  (runs/b29.rst, the same commit on a copy of r17's build folder) ran
+  beside r18.
 
-What changed since r14 (runs/r14.rst), each with the run that showed its
-need:
+The ECO stage's own window trim still judges SS alone and its routing
+moves the window again; the flavour trim corrects what is left on the
+final wires. The RTL is frozen at commit 2f71d08, and the floorplan script
+fixes the outline that 53% starting utilization gave: die 207.252 x 139.860
+um, core 202.932 x 135.540 um. r18's block holds 49,057 instances against
+the planned 50,000: 35,595 from synthesis with scan (37,542 cells
+synthesized, as sign-off counts them), 2,714 clock tree cells, 929 delay
+cells on scan links, 934 hold delay cells, 3,722 repair buffers, 5,140 taps
+and end caps and 23 macros, with 365,180 fillers apart.
 
-- The eco_vt stage (flow/scripts/eco_vt.tcl): after the last ECO route,
-  cells on the failing data paths are made one flavour faster (RVT to LVT
-  to SLVT) by odb on the extracted wires, with no new route (trials b25 and
-  b27; r16 and r17 had nothing for it to do).
-- The clock balance counts a pad at the median delay of the tree's pads on
-  the parasitics loaded at the time (r14's sign-off extraction: 35.0 ps
-  against the 29 counted), and leaves subtrees whose pins all belong to a
-  later group's scope (the window) to that group (r11, r12, r14).
-- The window trim tries every buffer master whichever way a subtree is
-  off, BUFx2 to BUFx4 and the pads among them, since a buffer's delay does
-  not follow its drive; it runs in the ECO stage's repair-only rounds only
-  (commit 5027841; r15 and r16 read the window 20 ps and more away from
-  what their first-round trims had judged).
-- The tree stage splits the window's leaves at 25 um, the rest at 35 um.
-- `make clock-leaves`, a report of a scope's clock pins by leaf with each
-  leaf's chain of tree cells (scripts/clock_leaves.tcl).
-
-The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
-outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. r17's block holds 49,057 instances against the
-planned 50,000: 35,595 from synthesis with scan (37,542 cells synthesized,
-as sign-off counts them), 2,714 clock tree cells, 929 delay cells on scan
-links, 934 hold delay cells, 3,722 repair buffers, 5,140 taps and end caps
-and 23 macros, with 365,180 fillers apart (r16: 49,021).
-
-Release 1.0 is still cut from run r01 (commit 74bfb93, below), which missed
-setup by 8.0 ps and failed two of our own checks; no hand-off views were
-built from a later run.
-
-| Target | Limit | Measured, run r17 (commit 5027841) | Source |
+| Target | Limit | Measured, run r18 (commit e63c73b) | Source |
 |---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | met: +15.9 ps (`u_regs.table_code[0]` to `u_regs.table_write_data[36]`; paths in runs/r17_paths.txt); r16: +6.7 ps | sign-off slack |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+177.8 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +11.9 / +14.0 / +5.1 ps at SS / TT / FF | sign-off slack |
+| Setup at SS, func | WNS >= 0 | met: +14.0 ps (`u_regs.step[0]` to `u_window.e4_write_way[6]`; paths in runs/r18_paths.txt); r17: +15.9 ps | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+178.0 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +9.0 / +12.4 / +5.2 ps at SS / TT / FF | sign-off slack |
 | Slew and capacitance | Liberty limits | met | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met, 66.1 / 58.6 / 55.8 ps; window met at SS and TT, 28.6 / 29.7 ps, **open** at FF, 35.0 ps; r16 (91d47f4): window 32.5 / 28.2 / 30.3 ps | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | met: slew 42.8 ps against 60; port skew 27.6 ps at SS against 50 | sign-off clocks |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | met: block 65.8 / 58.2 / 55.5 ps, window 22.0 / 21.5 / 25.1 ps; r17 (5027841): window 28.6 / 29.7 / 35.0 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | met: slew 42.8 ps against 60; port skew 27.3 ps at SS against 50 | sign-off clocks |
 | Routing | no marker | none, no open, no short | sign-off routing |
 | DRC and LVS | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) at worst (estimate, macro power as specified) | sign-off ir |
 | Power, workload at TT | | 101.5 mW, of which 96.0 mW in the macros, 2.11 mW in the clock (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 12.69% (0.609 of 4.797 mW, estimate) | `make check-idle_power` |
-| SLVT share | at most 32% | 17.31% of 43,894 cells | `make check-slvt_share` |
+| Idle power ratio at TT | at most 15% | 12.68% (0.609 of 4.798 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 17.32% of 43,894 cells | `make check-slvt_share` |
 | Utilization at the floorplan | 53% | 53.0% | floorplan report, frozen outline |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | `make check-withdrawn-final` |
@@ -99,12 +79,11 @@ built from a later run.
 | Gate-level runs on the synthesized and final netlists | every run | 24 of 24 | sign-off gatesim |
 | Equivalence, structure, crossings | pass | pass | sign-off |
 
-Earlier clean checkouts: r12 (commit 1486f10) failed sign-off on one M3
-spacing marker at window macro g_ram[14] and read the window at 37.7 ps;
-r14 (commit db470f5) missed setup by 8.7 ps at one endpoint and read the
-window at 37.2 ps. Run r04's figures, from a copy of an earlier run's build
-folder, are in runs/r04.rst: window 18.1 / 22.5 / 27.7 ps with an earlier
-flow.
+Earlier clean checkouts: r16 (commit 91d47f4) and r17 (commit 5027841)
+read SIGNOFF PASS but failed the window's skew (32.5 ps at SS in r16, 35.0
+ps at FF in r17); r12 (commit 1486f10) failed sign-off on one M3 spacing
+marker at window macro g_ram[14]; r14 (commit db470f5) missed setup by 8.7
+ps at one endpoint.
 
 ## Layout of the repository
 
@@ -119,9 +98,9 @@ flow.
 | `tb/` | self-checking testbench (runs listed in `design.json`) |
 | `formal/` | formal proof of the counters' coherent read |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/config.tcl` and `flow/backend.tcl`, constraints by mode in `flow/constraints/` |
-| `signoff/` | sign-off configuration, the specification's locked limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's locked limits; a pending list (`signoff/pending`) stands here while anything is open, and since run r18 there is none |
 | `scripts/` | our own checks: floorplan, withdrawn shape, four-state reset, scan shift, clock skew, SLVT share, idle power (`make own-checks`); the clock-leaves report (`make clock-leaves`) |
-| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last from run r17), run records and layout pictures |
+| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last from run r18), run records and layout pictures |
 | `tests/cases/` | test inputs written for this project |
 
 ## Building and testing
@@ -139,20 +118,22 @@ is redone when the content of its inputs changes.
 `make signoff` builds from a clean checkout to the GDS (synthesis, floorplan,
 macros, pins, power grid, taps, scan, placement, scan stitching, clock tree,
 chain reorder and repair, global route with repair, detailed route, the ECO
-rounds on extracted wires, threshold-voltage swaps on the final wires, fill),
+rounds on extracted wires, the window flavour trim and threshold-voltage
+swaps on the final wires, fill),
 runs the whole `signoff run --record`, our
 own checks (`make own-checks`), the withdrawn-shape check on the final netlist,
 LEF list and GDS, the counter proof and its bad input (`make formal-counters
-formal-counters-bad`) and the instance report. Run r16, from a clean
-checkout at 8 threads on seven cores with another run beside it, took 54
-minutes from synthesis to detailed routing, 130 minutes for the four ECO
-rounds, 2 for the eco_vt stage, 21 for the sign-off run and about 14 for our
-own checks. The repair
+formal-counters-bad`) and the instance report. Run r18, from a clean
+checkout at 8 threads on eight cores with another run beside it, took 46
+minutes from synthesis to detailed routing, 114 minutes for the four ECO
+rounds, 2 for the eco_vt stage, 17 for the sign-off run and about 18 for
+our own checks and the counter proof, 3 hours 17 minutes in all. The repair
 after the tree took 4 to 10 minutes in most runs, but 160 minutes in r02, and
 r05 was stopped after 91 minutes in it.
 
 `make views` writes the hand-off views from the final database, and `make
-views-compare` reads them back and writes the comparison of run v01.
+views-compare` reads them back and writes the comparison of run v01 (run
+v03 for release 1.1).
 
 Tools: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
 SymbiYosys with Z3, KLayout, the ASAP7 platform of OpenROAD-flow-scripts as
@@ -163,7 +144,7 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
 
 1. The routed block meets every target above except those marked open. The
    withdrawn shape appears in no netlist, LEF list or GDS (`make
-   check-withdrawn-final`, and every hand-off view in run v02).
+   check-withdrawn-final`, and every hand-off view in run v03).
 2. The window matches the reference model in results and latency. The
    testbench compares `out_valid` and `out_data` with the cycle-accurate
    model at every edge. Bench run `workload` is the sustained workload (1,000
@@ -171,13 +152,13 @@ sign-off. Only its SIGNOFF PASS counts as signed off.
    descriptors back to back at distances of one and two, fills sets and wraps
    the time base. Both pass on the RTL (sign-off bench) and on the synthesized
    and final netlists from four start states each (sign-off gatesim), in run
-   r01.
+   r18.
 3. The idle-power ratio is measured by `make check-idle_power`: the bench
    runs `workload` and `idle` are replayed on the final netlist, their
    activity is read into OpenSTA with the extracted TT wires, and the
    standard-cell power of the idle window is divided by that of the sustained
-   window, with macro power left out. Run r17 reads 0.609 mW idle and 4.797
-   mW at load, 12.69% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
+   window, with macro power left out. Run r18 reads 0.609 mW idle and 4.798
+   mW at load, 12.68% against 15% (r09, with BUFx12 pads: 0.815 and 5.119
    mW, 15.93%). It is an estimate, since the macros' Liberty is an abstract.
 
 ## Open items
@@ -206,47 +187,40 @@ Run r04 closed the misses that r01 to r03 left; each took several attempts:
 Run r07, the first clean-checkout run that reached sign-off, opened
 setup, slew, clock-pin slew and skew again; r04's figures were not repeated
 from a clean checkout. Runs r09 to r17 closed all of them but the window's
-skew: r16 and r17 meet every sign-off check and every own check but that
-one.
+skew, and r18 closed that one. The window took seven attempts, each
+recorded: the window trim on extracted wires (r02 to r04: 27.7 ps at worst
+in r04, not a clean checkout); the trim again in the repair-only rounds
+(r14: 37.2 ps); the window's parts of the tree left to its own balance
+group (b26, r15: the second round read 45.8 ps); the measured pad delay,
+the trim over every buffer master and the pads, and 25 um window leaves
+(r16: 32.5 / 28.2 / 30.3 ps); the trim in the repair-only rounds only (r17:
+28.6 / 29.7 / 35.0 ps); the clock gates sized in the trim (trial b28,
+stopped at 36.4 ps in its third round); and the flavour trim on the final
+wires, judged at SS and FF (r18: 22.0 / 21.5 / 25.1 ps). Every ECO trim
+before r18 was judged at SS alone on one round's extraction and then moved
+by the next routing; the flavour trim changes no wire.
 
 What is still open or weak:
 
-- The window subtree's skew (signoff/pending): 28.6 / 29.7 / 35.0 ps at
-  SS / TT / FF in r17 and 32.5 / 28.2 / 30.3 ps in r16, against 30. Attempts, each recorded: the window trim on extracted
-  wires (r02 to r04: 27.7 ps at worst in r04, not a clean checkout); the
-  trim again in the repair-only rounds (r14: 37.2 ps); the window's parts of
-  the tree left to its own balance group (b26, r15: the second round read
-  45.8 ps); the measured pad delay, the trim over every buffer master and
-  the pads, and 25 um window leaves (r16: 32.5 ps); the trim in the
-  repair-only rounds only (r17: 28.6 / 29.7 / 35.0 ps, met at SS and TT,
-  failed at FF). In r16 both ends are subtrees
-  that no buffer master moves: a one-pin leaf that the 25 um split left
-  (490.5 ps; 478.1 to 490.4 ps over every master) and seen-bit group 8
-  behind its ICGx1 clock gate (523.0 ps). In r17 the trim judged SS alone
-  and bought lateness with weak buffers, which lose it at FF (runs/r17.rst).
-  Trial b28 also sized the window's clock gates (ICGx1 to ICGx5, R flavour)
-  on r16's routed block: the late groups came in, but the spread at its
-  third round stayed 36.4 ps, as in r16 (runs/b28.rst); no commit holds it.
-  Next, with their reasons in those records: a trim that judges SS and FF
-  together, a least number of pins for a split window leaf, and a trim in
-  the tree stage on placement estimates.
-- The block's skew meets 80 ps: 64.3 ps at SS in r16, 66.1 in r17 (76.9
-  in r14). Its
-  latest pins still sit behind u_regs.g_stage[2]'s clock gate, whose first
+- The block's skew meets 80 ps: 65.8 ps at SS in r18, 66.1 in r17 (64.3
+  in r16, 76.9 in r14). Its latest pins still sit behind u_regs.g_stage[2]'s clock gate, whose first
   buffer at x = 148.6 um drives leaves at x = 112 um (127 ps of slew at
   their inputs in r14). Not mended.
 - Setup after the last ECO route: the reroute of every signal net lost 28.1
   ps (r12), 48.9 ps (r14), 33.6 ps (r16, +40.3 to +6.7) and 22.1 ps (r17,
-  +38.0 to +15.9) of the last round's repair. The eco_vt stage repairs on the final wires without routing again;
-  it closed r14's block in trial b27 and had nothing to do in r16 (+6.7 ps)
-  or r17 (+15.9 ps).
+  +38.0 to +15.9) and 23.9 ps (r18, +38.0 to +14.1) of the last round's
+  repair. The eco_vt stage repairs on the final wires without routing
+  again; it closed r14's block in trial b27 and had nothing to do in r16,
+  r17 and r18 (+14.0 ps after the flavour trim).
 - r12 ended with one M3 spacing marker: a via stack 27 nm under the edge of
   window macro g_ram[14] (runs/r12.rst). Rows keep 0.5 um from every macro,
   but routing has no margin there; a routing margin on M3 round the macros
-  was not made. r14, r16 and r17 had no marker.
-- Hold at FF is met by 5.4 ps in r16 and 5.1 ps in r17
-  (u_ingress.e0_handle[3] to u_ingress.e1_handle[3]), against a repair
-  margin of 10 ps.
+  was not made. r14, r16, r17 and r18 had no marker.
+- Hold at FF is met by 5.2 ps in r18 (5.1 in r17, 5.4 in r16), from
+  u_ingress.e0_handle[3] to u_ingress.e1_handle[3], against a repair margin
+  of 10 ps; the launching register's clock arrives 48 ps before the
+  capturing one's (r17's paths). A probe on trial b29's final block found
+  eight endpoints under 10 ps at FF. Not mended.
 - The ECO stage's first two rounds still lose 40 to 58 ps each to their
   reroutes, and the rounds take about two hours at 8 threads.
 - RSZ-0074 stopped r06's third ECO round (r07's three rounds did not meet
@@ -264,10 +238,12 @@ What is still open or weak:
   without a first progress row in r05, against 4 to 10 minutes in r03, r06,
   r07, r09 and r11. r05's stack samples were all in repair_timing's required-time
   updates after moves and undos; which netlists do this is not known.
-- Release 1.0 and its hand-off views are r01's; no views were built from a
-  later run.
-- The window trim judges the window at SS only; in r17 that left the
-  window at 35.0 ps at FF (above).
+- The ECO stage's window trim still judges SS alone, and each round's
+  routing moves the window again (r17's fourth round read it at 39.5 ps at
+  SS). The flavour trim after it can move a subtree only by the difference
+  between its cells' flavours; it took 11 swaps in r18 and 17 in a probe
+  on r16's block. By that reasoning, an ECO stage that left the window far
+  wider could exceed its reach; no run has shown where that limit lies.
 - Routing only the touched nets after a repair left 813,542 router markers
   at 30% of the first pass (trial b14a), as in run b10, and 905,209 with 36
   touched nets (trial b19), whose track assignment took up every net's
@@ -278,25 +254,32 @@ What is still open or weak:
   stage therefore takes pads out only in its first round; the fault itself
   was not traced.
 - The timing models' early clock to output follows the latest path, up to
-  116 ps late, so hold at the chip's capturing flops is judged on the netlist
+  138 ps late, so hold at the chip's capturing flops is judged on the netlist
   and SPEF (doc/integration.rst).
-- No stage after a complete ECO stage was repeated, so the repeatability of
-  the final stage and the GDS is not shown (runs/b16.rst, b17.rst).
+- The ECO stage does not repeat exactly. r17 and r18 ran it at 8 threads
+  on byte-equal detailed-route databases: rounds 1 and 2 gave byte-equal
+  databases and round 3 an equal extraction, but the router's first pass
+  after round 4's repair read 5,123 markers in r17 and 5,129 in r18, and
+  the final wires differ (setup +15.9 and +14.1 ps at the start of eco_vt).
+  The cause was not traced (runs/r18.rst).
 - Two mutants in the counters' shared high-part incrementer survive the bench.
   The counter proof fails on both of them (run f01), but the proof does not
   count for the mutant check.
 - The counter proof assumes that counter accesses never come on consecutive
   edges, which the register unit's handshake gives but which is not proved.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is cut from the database of run r01, whose last stages were built
-by commit 74bfb93. It is
-**not signed off**: `signoff run --release` on it reads SIGNOFF FAIL, with
-slack, clocks and electrical open and two of our own checks failing, as
-listed above. The hand-off views are built by `make views` from that
-database (run v02): `ridgway_mag.gds`, the abstract `ridgway_mag.lef`, the
+Release 1.1 is cut from the database of run r18, built by commit e63c73b
+from a clean checkout. `signoff run --release` on it reads **SIGNOFF PASS**
+(29 passed, the lock and record checks among them;
+runs/r18.rst), and every one of our own checks passes. The
+hand-off views are built by `make views` from that database (run v03,
+runs/v03.rst): `ridgway_mag.gds`, the abstract `ridgway_mag.lef`, the
 netlist `ridgway_mag.v`, `ridgway_mag_ss.lib`, `_tt.lib` and `_ff.lib`,
 `ridgway_mag_ss.spef`, `_tt.spef` and `_ff.spef`, and the resolved
 `ridgway_mag_func.sdc` and `ridgway_mag_shift.sdc`. The integration notes
-(doc/integration.rst) describe how to use them.
+(doc/integration.rst) describe how to use them, with r18's figures.
+
+Release 1.0 was cut from run r01 (commit 74bfb93) and was not signed off:
+`signoff run --release` on it read SIGNOFF FAIL (runs/r01.rst, v02.rst).
