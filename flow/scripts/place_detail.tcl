@@ -13,6 +13,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout TIELOx1_ASAP7_75t_$primary_tag/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_$primary_tag/H
+
+# SPARE CELLS
+# Inserted after the tie repair, which would otherwise split their tie nets.
+source flow/scripts/spares.tcl
+puts "spare clusters [insert_spares]"
 detailed_placement
 estimate_parasitics -placement
 
@@ -27,6 +32,7 @@ estimate_parasitics -placement
 global_connect
 
 # REPORT
+report_spares $build_dir/reports/spares.txt
 report_design_area
 report_worst_slack -max -digits 1
 report_tns -digits 1
