@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # from synthesis, with the scan flops and the scan port cells.
 set kinds {
     fill       {FILLER* DECAP*}
+    spare      {spare_*}
     tap        {TAP_* PHY_EDGE_ROW*}
     clock      {clkbuf* clkload* delaybuf* clock_pad_* clock_split_* window_clock_root window_macro_clock* south_macro_clock*}
     scan_delay {scan_hold_* route_hold_* eco_hold_*}
@@ -37,7 +38,7 @@ foreach inst [$block getInsts] {
 # REPORT
 set report [open $build_dir/reports/instances_$stage.txt w]
 set total 0
-foreach kind {logic clock scan_delay hold_delay repair tap macro} {
+foreach kind {logic clock scan_delay hold_delay repair spare tap macro} {
     set count [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
     puts $report [format "%-12s %7d" $kind $count]
     incr total $count
