@@ -344,6 +344,99 @@ That is 10,300 flops in all. After the clock tree the flops of each chain are
 ordered by clock leaf and placement, so most links stay within one leaf. The
 few hundred links that cross leaves get delay cells for hold.
 
+Spare cells
+-----------
+
+The flow places spare cells so that a late logic change can be made in the
+metal layers alone. Run r18 predates them, so its database and views hold
+none. The figures here come from the detailed placement of the current flow.
+
+There are 24 clusters of 18 cells, 432 cells in all, of which 384 are gates
+and flops. That is 1.0% of the 37,500 cells of the synthesized netlist, and
+48 um2 of cell area. The cluster centres lie on a fixed list in the
+placement stage, spread over the free areas of the floorplan: the band under
+the south macro row, its channels, the band between the macro rows, and the
+columns west and east of the window. No centre lies in the window row or
+within 6 um below it, where the decision logic is placed. The detailed
+placement legalizes each cluster among the logic, and the clusters end 1.9 to
+3.5 um across.
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs tied to
+   * - Inverter
+     - INVx2_ASAP7_75t_R
+     - 3
+     - TIELO
+   * - Buffer
+     - BUFx2_ASAP7_75t_R
+     - 2
+     - TIELO
+   * - NAND2
+     - NAND2x1_ASAP7_75t_R
+     - 2
+     - TIEHI
+   * - NOR2
+     - NOR2x1_ASAP7_75t_R
+     - 2
+     - TIELO
+   * - AOI
+     - AOI21x1_ASAP7_75t_R, AOI22x1_ASAP7_75t_R
+     - 1 each
+     - TIELO
+   * - OAI
+     - OAI21x1_ASAP7_75t_R, OAI22x1_ASAP7_75t_R
+     - 1 each
+     - TIELO
+   * - 2:1 mux
+     - AO22x1_ASAP7_75t_R
+     - 1
+     - TIEHI
+   * - Flop
+     - DFFHQNx1_ASAP7_75t_R
+     - 2
+     - TIELO (clock and data)
+   * - Tie
+     - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
+     - 1 each
+     - none
+
+The kit has no 2:1 mux cell. The AO22 serves as one, with one of the
+cluster's inverters on its select. Every spare is RVT, which keeps their
+leakage low and leaves the SLVT share unchanged.
+
+Names follow the pattern ``spare_NN_KIND_I``, for example
+``spare_07_nand_1``, with ``NN`` the cluster from 00 to 23. The ties are
+``spare_NN_tie_low`` and ``spare_NN_tie_high``, on nets ``spare_NN_low`` and
+``spare_NN_high``. Each cluster has its own ties, so no spare input shares a
+net with the logic. Outputs are left open.
+
+Every spare and its tie nets are marked dont-touch in the database, so the
+repairs of the placement, tree and ECO stages neither resize nor remove them.
+The spare flops are plain flops, with no scan input, scan enable or reset.
+They are no clock sinks because their clock pins sit on the TIELO, and the
+scan stitching takes scan flops only, so they stay out of every chain.
+
+A metal-only change uses a spare as follows:
+
+- The input is cut from the cluster's tie net by removing its wire and via
+  above the pin, and reconnected to the new net. An input that the change
+  does not use stays on its tie.
+- The output is wired to its loads. The net it replaces is cut at the old
+  driver's pin.
+- A spare flop used as a register must get its clock from a nearby leaf of
+  the tree and is timed with that leaf's arrival. It is not on a scan chain,
+  so it is not tested by scan.
+- All changes are in M1 to M7 and the vias V1 to V6. The cell layers up to
+  and including V0 stay as taped out.
+
+The changed netlist must still pass the equivalence and structure checks,
+and the changed layout its timing and DRC and LVS before the new masks.
+
 Power
 -----
 
