@@ -407,7 +407,7 @@ placement legalizes each cluster among the logic, and the clusters end 1.9 to
 
 The kit has no 2:1 mux cell. The AO22 serves as one, with one of the
 cluster's inverters on its select. Every spare is RVT, which keeps their
-leakage low and leaves the SLVT share unchanged.
+leakage low and adds nothing to the SLVT share.
 
 Names follow the pattern ``spare_NN_KIND_I``, for example
 ``spare_07_nand_1``, with ``NN`` the cluster from 00 to 23. The ties are
