@@ -1,10 +1,11 @@
 # FORMAL PROOFS
 FORMAL_DIR := build/formal
 
-.PHONY: formal-counters formal-counters-bad
+.PHONY: formal-counters formal-counters-bad formal-access formal-access-bad
 
 # The proof passes only with every property proved and every cover reached.
-formal-counters:
+# The counter proof assumes the access spacing that formal-access proves.
+formal-counters: formal-access
 	@mkdir -p $(FORMAL_DIR)
 	@for task in prove cover; do \
 	    sby -f -d $(FORMAL_DIR)/counters_$$task formal/mag_counters.sby $$task > $(FORMAL_DIR)/counters_$$task.log 2>&1; \
@@ -33,6 +34,33 @@ define formal_counters_bad
 	@echo "formal-counters-bad: the proof rejects a holding register $(3)"
 endef
 
-formal-counters-bad:
+formal-counters-bad: formal-access-bad
 	$(call formal_counters_bad,unloaded,$(UNLOADED_EDIT),never loaded by a read)
 	$(call formal_counters_bad,carry,$(CARRY_EDIT),loaded without the pending carry)
+
+# ACCESS SPACING
+formal-access:
+	@mkdir -p $(FORMAL_DIR)
+	@for task in prove cover; do \
+	    sby -f -d $(FORMAL_DIR)/access_$$task formal/mag_regs.sby $$task > $(FORMAL_DIR)/access_$$task.log 2>&1; \
+	    grep -E 'summary: (Elapsed clock|engine_|successful|  (reached|failed|unreached))|DONE' $(FORMAL_DIR)/access_$$task.log; \
+	    grep -q 'DONE (PASS, rc=0)' $(FORMAL_DIR)/access_$$task.log || { echo "formal-access: $$task did not pass"; exit 1; }; \
+	done
+
+# The copy takes a request while the steps of the last one still run. The
+# proof must fail there on access_spacing.
+SPACING_EDIT := s/assign active = taken | (|step);/assign active = taken;/
+
+formal-access-bad:
+	@mkdir -p $(FORMAL_DIR)/broken
+	@sed '$(SPACING_EDIT)' rtl/mag_regs.sv > $(FORMAL_DIR)/broken/mag_regs.sv
+	@if cmp -s rtl/mag_regs.sv $(FORMAL_DIR)/broken/mag_regs.sv; then \
+	    echo "formal-access-bad: the edit found nothing to change"; exit 1; fi
+	@sby -f -d $(FORMAL_DIR)/access_bad formal/mag_regs.sby bad > $(FORMAL_DIR)/access_bad.log 2>&1; \
+	    grep -E 'summary: (Elapsed clock|engine_|  failed)|DONE' $(FORMAL_DIR)/access_bad.log; \
+	    if grep -q 'DONE (PASS' $(FORMAL_DIR)/access_bad.log; then \
+	        echo "formal-access-bad: the proof passed a register unit that takes requests too soon"; exit 1; fi; \
+	    grep -q 'DONE (FAIL, rc=2)' $(FORMAL_DIR)/access_bad.log && \
+	        grep -q 'failed assertion mag_regs_check.access_spacing ' $(FORMAL_DIR)/access_bad.log || \
+	        { echo "formal-access-bad: the copy did not fail on access_spacing"; exit 1; }
+	@echo "formal-access-bad: the proof rejects a register unit that takes requests too soon"
