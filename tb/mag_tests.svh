@@ -859,6 +859,21 @@
     end
     wait_drained();
     read_counters();
+
+    // UNEQUAL HIGH PARTS
+    // The duplicate counters of taps 0 to 7 are cleared and tap 1 wraps its low part
+    // again, while taps 8 to 15 keep the carry of their first wrap. A carry that the
+    // shared incrementer took from another counter's high part then reads 4096 off.
+    for (int t = 0; t < 8; t++) apb_write(ADDR_COUNT + 16'(8 * (COUNT_DUPLICATE + t)), 32'd0);
+    apb_write(ADDR_PRESCALE, 32'd1000);
+    p = random_packet(random);
+    send(make(p, 4'd0));
+    for (int k = 0; k < 4200; k++) send(make(p, 4'd1));
+    wait_drained();
+    if (model.counter_low(COUNT_DUPLICATE + 1) < 4096 || model.counter_low(COUNT_DUPLICATE + 9) < 4096)
+      error($sformatf("bench: duplicate counters of taps 1 and 9 at %0d and %0d, not both past a wrap",
+                      model.counter_low(COUNT_DUPLICATE + 1), model.counter_low(COUNT_DUPLICATE + 9)));
+    read_counters();
   endtask
 
   task automatic run_test();
