@@ -135,10 +135,17 @@ Bench runs are named by their plusargs in design.json.
      - A read of the low word copies bits 47:32 of the same value into a
        holding register, which the high-word address returns.
      - Bench runs ``counters`` and ``apb`` (counter reads during increments).
-       A carry out of bit 31 takes 2^32 events, beyond a bench run, so a
-       formal proof of ``mag_counters`` from any state that meets its
-       invariants covers the read across that carry (``make
-       formal-counters``, run f01).
+       Run ``counters`` ends by wrapping the low part of one counter while
+       others hold a different high part. A carry out of bit 31 takes 2^32
+       events, beyond a bench run, so a formal proof of ``mag_counters``
+       from any state that meets its invariants covers the read across that
+       carry (``make formal-counters``, run f01). That proof assumes that no
+       counter access follows another at the next edge. A second proof shows
+       this of ``mag_regs`` for any sequence of requests and resets (``make
+       formal-access``), and a copy that takes a request while the last one
+       still runs fails it. Sign-off's mutant 24, which loses count bit 37 of
+       counters 0 to 33, is beyond any bench run and survives it. The counter
+       proof rejects it (``make formal-counters-bad``).
    * - S3
      - The core finishes a read and raises its acknowledge, then a core reset
        clears its read-data register. The ``pclk`` side already holds the

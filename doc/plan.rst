@@ -467,6 +467,14 @@ activity for power), an idle run, same-set back-to-back descriptors,
 backpressure, APB traffic during descriptors, each reset alone and both
 together in mid-traffic and at their minimum lengths, and random traffic.
 
+A carry out of bit 31 takes 2^32 counter events, beyond a bench run, so the
+counter read is proved formally. The counter proof shows that a COUNT_LO
+read and the COUNT_HI read after it return one sample of a counter. It
+assumes that counter accesses are at least two edges apart. The access proof
+shows this of the register unit's strobes for any sequence of requests and
+resets, so the assumption does not rest on the APB side. Both run with ``make formal-counters``, and ``make
+formal-counters-bad`` must see each proof fail on broken copies of the RTL.
+
 Sign-off is the ``signoff`` command. Our own scripts cover scan shift through
 every chain, a four-state reset simulation, skew, the SLVT share, the idle
 power ratio, the withdrawn macro shape and the floorplan rules.

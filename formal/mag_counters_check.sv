@@ -56,7 +56,8 @@ module mag_counters_check
   // ENVIRONMENT
   // The register block spaces counter accesses at least two edges apart, so
   // the service round advances at least every other edge. Without this a
-  // stream of reads would hold a pending carry past the next wrap.
+  // stream of reads would hold a pending carry past the next wrap. The
+  // spacing and the single strobe per edge are proved in mag_regs_check.
   logic access_before;                      // access at the previous edge
 
   always_ff @(posedge clk) begin
