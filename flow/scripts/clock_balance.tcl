@@ -7,13 +7,22 @@ proc clock_pin_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
-proc driver_of {net} {
+# The output pin that drives a net, and its instance.
+proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+            return $iterm
         }
     }
     return NULL
+}
+
+proc driver_of {net} {
+    set iterm [driver_iterm $net]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    $iterm getInst
 }
 
 # The clock input of a tree cell: CLK on a clock gate, A on a buffer.

@@ -1,5 +1,6 @@
 source flow/scripts/tech.tcl
 source flow/backend.tcl
+source flow/scripts/clock_balance.tcl
 source flow/scripts/scan_hold.tcl
 source flow/scripts/scan_order.tcl
 

@@ -1,12 +1,3 @@
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # The flop or scan_in buffer behind a scan pin, and any buffers between them
 # that drive nothing else.
 proc scan_source {iterm} {
