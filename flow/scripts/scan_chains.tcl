@@ -221,7 +221,9 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 puts $report "synchronizer pairs kept together [dict size $partner], tie cells removed $removed_ties"
 close $report
-puts [read [open $build_dir/reports/scan_chains.txt]]
+set report_file [open $build_dir/reports/scan_chains.txt]
+puts [read $report_file]
+close $report_file
 
 # LEGALIZE
 detailed_placement

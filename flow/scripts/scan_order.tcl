@@ -295,6 +295,8 @@ proc reorder_scan_chains {} {
         }
     }
     close $report
-    puts [read [open $build_dir/reports/scan_order.txt]]
+    set report_file [open $build_dir/reports/scan_order.txt]
+    puts [read $report_file]
+    close $report_file
     estimate_parasitics -placement
 }
