@@ -1,6 +1,6 @@
 # CLOCK TREE WALKS AND BALANCE
-# Procedures shared by the tree stage (on placement estimates) and the ECO
-# stage (on extracted wires). Sourced after flow/backend.tcl.
+# Procedures shared by the tree and repair stages (on placement estimates)
+# and the ECO stages (on extracted wires). Sourced after flow/backend.tcl.
 
 proc clock_pin_arrival {iterm} {
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -112,11 +112,9 @@ proc is_dummy_load {inst} {
 }
 
 # The dummy loads of a net go to its driver. A dummy load stands for wire
-# that the tree builder expected; left behind when the leaf split or move
-# takes its buffer away, it adds its own long wire. In run r09 the leaf move
-# took clkbuf_3_7__f_u_tap.g_entry[10].entry_clock 31.5 um to its pins and
-# left clkload208 34 um from it; two of its flops read 60.6 ps of clock-pin
-# slew at TT, against 60.
+# that the tree builder expected. Left behind when the leaf split or move
+# takes its buffer away, it adds a long wire of its own, enough to push the
+# buffer's flops over the clock-pin slew limit.
 proc follow_dummy_loads {net} {
     set driver [driver_of $net]
     foreach iterm [$net getITerms] {
@@ -205,9 +203,9 @@ proc next_instance_number {prefix} {
 # of the pins on one side of the median along the box's longer side, and the
 # original keeps the other half, each moved to its half's centre. The pins keep
 # their depth in the tree, and a dummy load stays with the original and goes
-# with it. Run r01 had clock-pin slews up to 115 ps at TT on leaves spread
-# over 34 x 49 um; in run r02 the worst of them was left whole, since it also
-# held a dummy load.
+# with it. A leaf spread over the tree builder's full cluster diameter gives
+# its far pins nearly twice the clock-pin slew limit at TT. Dummy loads are
+# not counted as pins, so that a leaf holding one is still split.
 # With a scope (a pattern on instance names), only leaves whose pins all
 # belong to it are split.
 proc split_wide_leaves {root_net span_um report {scope *}} {
@@ -261,16 +259,12 @@ proc move_if_far {inst x y distance_um} {
 
 # LEAF PLACE
 # A leaf buffer more than distance_um (x plus y) from the centre of its
-# register pins moves to that centre. In run r03 the pins over 60 ps at TT
-# (43, read on the second ECO round's extraction) were all on four leaves
-# whose pins sat in boxes of 2 x 11 to 11 x 14 um, 40 um or more from their
-# buffers (for example clkbuf_3_2__f_u_flow.e4_clock at y = 50 um over pins at
-# y = 5 to 18 um): the buffers left 17 ps of slew, and the wire to the pins
-# gave 66 to 89 ps. Dummy loads go with their buffers. Returns the number
-# moved.
+# register pins moves to that centre. The tree builder can leave a buffer
+# tens of um from a tight group of pins, and the wire to the pins then sets
+# their slew, well over the limit at TT, whatever the buffer drives. Dummy
+# loads go with their buffers. Returns the number moved.
 # The tree stage moves them after the leaf split, and the ECO stage again in
-# its first round, on the routed placement. The tree stage of a trial (b15, on
-# r03's scan-chained database) moved 52 leaves of clk, these four among them.
+# its first round, on the routed placement.
 proc center_leaves {root_net distance_um report} {
     set moved 0
     foreach net [clock_nets_below $root_net] {
@@ -290,12 +284,9 @@ proc center_leaves {root_net distance_um report} {
 # Each clock gate (ICGx1, the weakest driver in the tree) drives one buffer,
 # the first of its subtree, which the tree builder may place far from it. A
 # gate's only buffer more than distance_um (x plus y) from the gate moves to
-# it, so that the buffer drives the long wire. In run r06 two gates of u_tap
-# stood 20 um from their buffers, with 186 and 157 ps of slew on the gates'
-# outputs at SS and 86 to 97 ps from the gates' inputs to their outputs (the
-# first ECO round's extraction), and their flops came up to 107 ps after the
-# block's median; the other 264 gates' loads stood 2 to 4 um away, with 12 to
-# 36 ps of slew. Returns the number moved.
+# it, so that the buffer drives the long wire. A gate left to drive that wire
+# itself has a slow output edge and a long delay, and its flops come far
+# after the block's median. Returns the number moved.
 proc move_gate_buffers {root_net distance_um report} {
     set moved 0
     foreach net [clock_nets_below $root_net] {
@@ -368,13 +359,10 @@ proc insert_pads {inst count} {
 # each pad in the tree below root_net that drives one load, the arrival at
 # that load's clock input less the arrival at the pad's input; the median of
 # these, or fallback_ps when fewer than pad_samples pads are found. The
-# balance moves a subtree by this much a pad. The constant that it replaces
-# (29 ps, a median read on run r07's wires before the pads became BUFx4)
-# fell short: on the sign-off extraction of run r14 the 231 pads added 25.7
-# to 47.2 ps, median 34.8 and 90th percentile 39.0, and the window leaves
-# padded in its second ECO round, judged 1 to 4 ps under the band, came last
-# at sign-off (clock_split_9, 10 and 119 at 524.5 to 536.7 ps against a
-# window median of 513.2).
+# balance moves a subtree by this much a pad. A fixed figure is used only as
+# the fallback, because a pad's delay follows its master and its wires, and a
+# figure that falls short makes the balance pad leaves just under the band
+# past the other side of it.
 set pad_samples 10
 
 proc measured_pad_delay {root_net fallback_ps report} {
@@ -491,13 +479,10 @@ proc balance_pass {root_net groups pad_ps report {remove 1}} {
         set later_scopes [lrange $scopes [incr group_index] end]
         # The arrivals of a net's sinks, or nothing when one is out of scope
         # or when all of them are in a later group's scope and are not all of
-        # its sinks: such a part of the later group's tree is left to that
+        # its sinks. Such a part of the later group's tree is left to that
         # group and its narrower band, and only the whole of it is moved here.
-        # In run r12's second ECO round the whole block's group padded three
-        # window leaves that sat 1 ps under its band (496.3 to 497.0 ps
-        # against 497.4), and they came last in the window at sign-off (523.4
-        # to 535.9 ps, window median about 512); r11's two latest window
-        # leaves had been padded by that group in its second round too.
+        # Otherwise the wide band pads window leaves that sit just under it,
+        # and they come last in the window.
         set in_scope {}
         foreach net $nets {
             set sinks [dict get $below $net]

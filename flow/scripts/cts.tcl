@@ -27,8 +27,8 @@ puts "macro clock pins taken off their nets: [llength $macro_pins]"
 # The window's decision flops leave the root gate's net for a net of their
 # own, driven by one buffer at their centre, so the tree builder gives the
 # loop one branch and its launch and capture flops share the path down to it.
-# In run b09 they sat on two branches of the register tree, 124 ps apart on
-# the routed wires.
+# Left to the register tree, they land on branches far apart on the routed
+# wires.
 set root_gate [$block findInst $root_gate_name]
 set gated_net [[$root_gate findITerm GCLK] getNet]
 set window_sinks {}
@@ -75,11 +75,10 @@ puts "delay buffers made [$pad_master getName]: $swapped"
 
 # TREE LEGALIZE
 # The tree's cells are legalized before the leaf and gate moves below, so
-# that those moves start from legal places. The tree builder left
-# u_tap.g_entry[2]'s clock gate on macro u_vlan_ram1 (a replay of the tree
-# stage of run r07's commit with the places printed); the gate-buffer move
-# put the buffer on the macro too, and the one legalization after both moves
-# pushed gate and buffer to the macro's two sides, 19 um apart.
+# that those moves start from legal places. The tree builder can leave a
+# clock gate on a macro, and the gate-buffer move then puts the buffer there
+# too. A single legalization after both moves can push the two to opposite
+# sides of the macro.
 detailed_placement
 
 # LEAF SPLIT
@@ -96,8 +95,8 @@ detailed_placement
 # BALANCE
 # The tree builder pads the free-running branch and some gated branches with
 # delay buffers, by its own estimate of the latency behind the clock gates.
-# That left the free-running flops up to 150 ps after the gated ones (run b08),
-# and the counters' branches 88 ps apart on this stage's estimate (run r01).
+# That estimate leaves the free-running flops well after the gated ones, and
+# the counters' branches far apart.
 # Each pass judges every register against the median and pads early branches
 # or shortens late pad chains (flow/scripts/clock_balance.tcl).
 set_propagated_clock [all_clocks]
@@ -120,12 +119,11 @@ estimate_parasitics -placement
 # clock pins that face one place (a channel side of the window row, or one
 # macro of the south row), and one buffer at the centre of these drives them
 # all. Where a place holds several macros, each macro gets a buffer of its own
-# below that place's buffer: a macro clock pin loads 25 fF, and four on one
-# buffer gave 86 to 93 ps of slew at TT (run r01, limit 60). The root's input
-# goes to the candidate net that clocks the macros closest to macro_lead_ps
-# ahead of the median of the given flops. Run b09 hung the macros on buffers
-# fed from the register tree's root net, which grew to 45 fF across the die and
-# gave the window's flops 124 ps of skew.
+# below that place's buffer, because a macro clock pin loads 25 fF and four on
+# one buffer are well over the 60 ps slew limit at TT. The root's input goes to
+# the candidate net that clocks the macros closest to macro_lead_ps ahead of
+# the median of the given flops. The macros are kept off the register tree's
+# root net, which they would load across the die, skewing the window's flops.
 proc clock_buffer {name location input} {
     global block cts_buffer
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_buffer] $name]
@@ -187,10 +185,10 @@ proc build_macro_row {name pin_groups candidates flops report} {
             [lindex $arrivals 0] [lindex $arrivals end] $median]
     }
     # The latest feed that clocks the macros no later than their target, else
-    # the earliest; whole pads ahead of the root make up what they can of the
-    # rest, so the macros are never later than the target. Run r02 took the
-    # feed nearest the target, 9 ps late, and the window loop's read paths
-    # lost their planned lead (-13 ps after the repair that follows the tree).
+    # the earliest. Whole pads ahead of the root make up what they can of the
+    # rest, so the macros are never later than the target. A feed only a few
+    # ps late takes away the lead that the window loop's read paths rely on,
+    # and they miss setup after the repair that follows the tree.
     set best ""
     foreach feed $feeds {
         lassign $feed net arrival target

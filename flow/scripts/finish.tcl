@@ -10,9 +10,9 @@ check_antennas -report_file $build_dir/reports/antenna.rpt
 
 # NET NAMES
 # A net that shares its name with an instance loses its parasitics when the
-# SPEF is read back (run b10: 15 macro row clock nets with no or partial
-# parasitics at sign-off). The tree stage now names every net apart from its
-# buffer, and the stage stops if any name is still shared.
+# SPEF is read back. The tree stage names every net apart from its buffer,
+# and this check stops the flow if any stage after it brings a shared name
+# back.
 set block [ord::get_db_block]
 set shared {}
 foreach net [$block getNets] {

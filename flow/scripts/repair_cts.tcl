@@ -30,9 +30,9 @@ estimate_parasitics -placement
 
 # HOLD, FF
 # The scan flops' checks on SI stay live with scan_en at 0, and after the tree
-# 7,003 chain links failed hold by up to 83 ps. repair_timing did not finish
-# them in 12 minutes, so it repairs the functional paths with those checks
-# disabled, and each failing link then gets delay cells by its slack.
+# thousands of chain links miss hold, far too many for repair_timing to finish.
+# It repairs the functional paths with those checks disabled, and each failing
+# link then gets delay cells by its slack.
 repair_functional_hold
 estimate_parasitics -placement
 
