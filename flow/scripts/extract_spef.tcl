@@ -1,10 +1,10 @@
 # EXTRACTION IN A SESSION OF ITS OWN
 # Extracts the routed database ODB into SPEF with the kit's rules and writes
 # nothing else. The extraction rewrites the database's wire encoding in its
-# session: a database written after it (trial b25) streamed to a DEF whose
-# paths KLayout joined where they had 3 nm end pieces, and 10 wire pieces on
-# M2 were missing from the GDS (sign-off lvs, gds/wires). A stage that edits
-# and writes a routed database therefore takes its extraction from here.
+# session. A database written after it streams to a DEF whose paths KLayout
+# joins where they have short end pieces, and wire pieces go missing from the
+# GDS. A stage that edits and writes a routed database therefore takes its
+# extraction from here.
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 set_thread_count $thread_count

@@ -17,7 +17,7 @@ report_worst_slack -min -digits 1
 
 # ELECTRICAL REPAIR
 # The routes are longer than the placement estimate, above all in the window's
-# decision logic (run b07), so slew and load are repaired again on them.
+# decision logic, so slew and load are repaired again on them.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -101,9 +101,9 @@ place_row $south_insts $south_orients $x $y
 # round channel w, in columns 2w (MY) and 2w+1 (R0): bank b in column
 # 2w + b%2, row b/2 counted from the north. The bank select of a word then
 # stays in its channel, and each word of a new set writes only the four
-# macros round its own channel. In run b09 each channel held one bank, so all
-# 1,024 read bits met at the centre and the write data of every word ran to
-# all four channels on the nets of the decision loop.
+# macros round its own channel. With one bank to a channel instead, all
+# 1,024 read bits would meet at the centre and the write data of every word
+# would run to all four channels on the nets of the decision loop.
 set columns [expr {2 * $window_words}]
 set rows [expr {$window_banks / 2}]
 set grid {}

@@ -55,11 +55,10 @@ opt -purge
 # FLOPS
 # Only flops with a scan twin are allowed, and none with an asynchronous
 # reset, since the scan flops have none.
-# splitnets leaves the wires in an order that changes from run to run (the
-# same wires, in another order), and ABC's result follows the order of its
-# input, so two runs of the same synthesis inputs gave different netlists
-# (runs/b10.rst). sort puts the design back in name order after each
-# splitnets; two runs of this script then wrote the same netlist.
+# splitnets leaves the wires in an order that changes from one session to
+# the next, and ABC's result follows the order of its input, so the same
+# inputs can give different netlists. sort puts the design back in name order
+# after each splitnets, which makes the netlist repeatable.
 splitnets
 sort
 yosys rename -wire t:*DFF*
