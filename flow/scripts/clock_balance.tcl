@@ -260,9 +260,9 @@ proc move_if_far {inst x y distance_um} {
 # LEAF PLACE
 # A leaf buffer more than distance_um (x plus y) from the centre of its
 # register pins moves to that centre. The tree builder can leave a buffer
-# tens of um from a tight group of pins, and the wire to the pins then sets
-# their slew, well over the limit at TT, whatever the buffer drives. Dummy
-# loads go with their buffers. Returns the number moved.
+# tens of um from a tight group of pins, and the wire to the pins, not the
+# buffer, then sets their slew, well over the limit at TT. Dummy loads go
+# with their buffers. Returns the number moved.
 # The tree stage moves them after the leaf split, and the ECO stage again in
 # its first round, on the routed placement.
 proc center_leaves {root_net distance_um report} {
