@@ -1,12 +1,3 @@
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 # The flop or scan_in buffer behind a scan pin, and any buffers between them
 # that drive nothing else.
 proc scan_source {iterm} {
@@ -304,6 +295,8 @@ proc reorder_scan_chains {} {
         }
     }
     close $report
-    puts [read [open $build_dir/reports/scan_order.txt]]
+    set report_file [open $build_dir/reports/scan_order.txt]
+    puts [read $report_file]
+    close $report_file
     estimate_parasitics -placement
 }
