@@ -97,15 +97,14 @@ check-floorplan-placed: $(BUILD_DIR)/9_place_detail.odb $(BUILD_DIR)/2_floorplan
 	$(call check_floorplan,$<,detail)
 
 # The check must reject a placed design with a rotated macro, a port on the
-# wrong edge, a macro off the site grid, an unconnected supply pin and a spare
-# flop on the clock.
+# wrong edge, a macro off the site grid and an unconnected supply pin.
 check-floorplan-bad: $(BUILD_DIR)/8_place_global.odb $(BUILD_DIR)/2_floorplan.odb
 	@PLACED_ODB=$< BAD_ODB=$(BUILD_DIR)/check_floorplan_bad.odb $(OPENROAD) tests/cases/check_floorplan_bad.tcl \
 	    > $(BUILD_DIR)/logs/check_floorplan_bad_make.log 2>&1 || (tail -20 $(BUILD_DIR)/logs/check_floorplan_bad_make.log; exit 1)
 	@PLACED_ODB=$(BUILD_DIR)/check_floorplan_bad.odb PLACEMENT=global FLOORPLAN_ODB=$(BUILD_DIR)/2_floorplan.odb \
 	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/logs/check_floorplan_bad.log 2>&1; \
 	    if [ $$? -eq 0 ]; then echo "check_floorplan passed a bad layout"; exit 1; fi
-	@for expected in 'orientation R180' 'expected the west edge' 'x on the site grid' 'supply pin' 'spare flop'; do \
+	@for expected in 'orientation R180' 'expected the west edge' 'x on the site grid' 'supply pin'; do \
 	    grep -q "^FAIL.*$$expected" $(BUILD_DIR)/logs/check_floorplan_bad.log || \
 	        { echo "check_floorplan missed: $$expected"; exit 1; }; done
 	@echo "check_floorplan rejects the bad layout"

@@ -351,8 +351,8 @@ The flow places spare cells so that a late logic change can be made in the
 metal layers alone. Run r18 predates them, so its database and views hold
 none. The figures here come from the detailed placement of the current flow.
 
-There are 24 clusters of 18 cells, 432 cells in all, of which 384 are gates
-and flops. That is 1.0% of the 37,500 cells of the synthesized netlist, and
+There are 24 clusters of 18 cells, 432 cells in all, of which 384 are
+gates. That is 1.0% of the 37,500 cells of the synthesized netlist, and
 48 um2 of cell area. The cluster centres lie on a fixed list in the
 placement stage, spread over the free areas of the floorplan: the band under
 the south macro row, its channels, the band between the macro rows, and the
@@ -378,11 +378,11 @@ placement legalizes each cluster among the logic, and the clusters end 1.9 to
      - TIELO
    * - NAND2
      - NAND2x1_ASAP7_75t_R
-     - 2
+     - 3
      - TIEHI
    * - NOR2
      - NOR2x1_ASAP7_75t_R
-     - 2
+     - 3
      - TIELO
    * - AOI
      - AOI21x1_ASAP7_75t_R, AOI22x1_ASAP7_75t_R
@@ -396,10 +396,6 @@ placement legalizes each cluster among the logic, and the clusters end 1.9 to
      - AO22x1_ASAP7_75t_R
      - 1
      - TIEHI
-   * - Flop
-     - DFFHQNx1_ASAP7_75t_R
-     - 2
-     - TIELO (clock and data)
    * - Tie
      - TIELOx1_ASAP7_75t_R, TIEHIx1_ASAP7_75t_R
      - 1 each
@@ -417,9 +413,11 @@ net with the logic. Outputs are left open.
 
 Every spare and its tie nets are marked dont-touch in the database, so the
 repairs of the placement, tree and ECO stages neither resize nor remove them.
-The spare flops are plain flops, with no scan input, scan enable or reset.
-They are no clock sinks because their clock pins sit on the TIELO, and the
-scan stitching takes scan flops only, so they stay out of every chain.
+The clusters hold no flop. A flop whose clock pin is tied is an unclocked
+register, which fails the sign-off's check that check_setup is clean, and a
+clock created on those pins would time no path, which its exceptions check
+rejects. A clock from the tree would load it. A register change therefore
+still needs new base layers.
 
 A metal-only change uses a spare as follows:
 
@@ -428,9 +426,6 @@ A metal-only change uses a spare as follows:
   does not use stays on its tie.
 - The output is wired to its loads. The net it replaces is cut at the old
   driver's pin.
-- A spare flop used as a register must get its clock from a nearby leaf of
-  the tree and is timed with that leaf's arrival. It is not on a scan chain,
-  so it is not tested by scan.
 - All changes are in M1 to M7 and the vias V1 to V6. The cell layers up to
   and including V0 stay as taped out.
 

@@ -266,8 +266,6 @@ result [expr {$unconnected == 0}] "every supply pin on its net ($unconnected unc
 set plain 0
 set scan 0
 set enable_bad 0
-set spare 0
-set spare_bad 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -286,23 +284,11 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL"} {
             incr enable_bad
         }
-    } elseif {[string match spare_* [$inst getName]]} {
-        if {![regexp {^DFF} $master]} continue
-        incr spare
-        foreach pin {CLK D} {
-            set net [[$inst findITerm $pin] getNet]
-            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-            if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-                incr spare_bad
-                break
-            }
-        }
     } elseif {[regexp {^(DFF|DHL|DLL|SDFL)} $master]} {
         incr plain
     }
 }
 result [expr {$scan > 0 && $plain == 0}] "every flop is a scan flop ($scan scan, $plain plain)"
-result [expr {$spare_bad == 0}] "every spare flop has its clock and data on a tie-low cell ($spare spare flops, $spare_bad not)"
 result [expr {$enable_bad == 0}] "every scan enable comes from scan_en ($enable_bad not)"
 
 puts "[expr {$failures ? "FAILED" : "PASSED"}]: $failures failures"

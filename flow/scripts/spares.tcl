@@ -4,14 +4,13 @@
 set spare_cells {
     inv   INVx2_ASAP7_75t_R    3
     buf   BUFx2_ASAP7_75t_R    2
-    nand  NAND2x1_ASAP7_75t_R  2
-    nor   NOR2x1_ASAP7_75t_R   2
+    nand  NAND2x1_ASAP7_75t_R  3
+    nor   NOR2x1_ASAP7_75t_R   3
     aoi21 AOI21x1_ASAP7_75t_R  1
     oai21 OAI21x1_ASAP7_75t_R  1
     aoi22 AOI22x1_ASAP7_75t_R  1
     oai22 OAI22x1_ASAP7_75t_R  1
     mux   AO22x1_ASAP7_75t_R   1
-    flop  DFFHQNx1_ASAP7_75t_R 2
 }
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
@@ -86,10 +85,9 @@ proc spare_cell {block master name x y} {
 # INSERT
 # Every cell starts at its cluster's centre and is legalized among the logic
 # by the detailed placement that follows. Inputs go to the cluster's own tie
-# cells and outputs stay open. The flops' clock and data inputs are on the
-# TIELO, so they are no clock sinks and no scan flops. Cells and tie nets are
-# marked dont-touch only once connected, since the database refuses any
-# connection to a dont-touch instance.
+# cells and outputs stay open. Cells and tie nets are marked dont-touch only
+# once connected, since the database refuses any connection to a dont-touch
+# instance.
 proc insert_spares {} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
@@ -171,5 +169,5 @@ proc report_spares {path} {
     }
     puts $report "spare cells $total in [dict size $clusters] clusters"
     close $report
-    puts [read [open $path]]
+    puts [file_text $path]
 }

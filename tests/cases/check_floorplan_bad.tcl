@@ -37,12 +37,4 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A spare flop on the core clock.
-set flop [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R] spare_99_flop_0]
-$flop setLocation [expr {50 * $dbu}] [expr {70 * $dbu}]
-$flop setPlacementStatus PLACED
-[$flop findITerm CLK] connect [[$block findBTerm clk] getNet]
-[$flop findITerm VDD] connect [$block findNet VDD]
-[$flop findITerm VSS] connect [$block findNet VSS]
-
 write_db $::env(BAD_ODB)
