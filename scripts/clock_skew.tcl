@@ -126,7 +126,7 @@ if {[llength $window]} {
 }
 
 # CLOCK-PIN SLEW
-set sdc_text [read [open flow/constraints/$mode.sdc]]
+set sdc_text [file_text flow/constraints/$mode.sdc]
 if {[regexp {set_max_transition[^\n]*-clock_path} $sdc_text]} {
     puts "FAIL the SDC limits slew on clock paths, which this script does not measure yet"
     incr failures

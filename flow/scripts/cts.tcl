@@ -109,9 +109,7 @@ foreach pass {1 2 3 4} {
     detailed_placement
 }
 close $split_report
-set report_file [open $build_dir/reports/clock_balance.txt]
-puts [read $report_file]
-close $report_file
+puts [file_text $build_dir/reports/clock_balance.txt]
 estimate_parasitics -placement
 
 # MACRO ROWS
@@ -262,9 +260,7 @@ if {![llength $candidates]} {
 }
 build_macro_row south_macro $south_groups $candidates [register_pins $gated_net] $row_report
 close $row_report
-set report_file [open $build_dir/reports/macro_rows.txt]
-puts [read $report_file]
-close $report_file
+puts [file_text $build_dir/reports/macro_rows.txt]
 detailed_placement
 
 # One more pass with the macros on their rows, judged with their lead.

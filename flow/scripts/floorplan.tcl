@@ -45,6 +45,6 @@ puts $report [format "core                %10.3f x %.3f um" $core_width $core_he
 puts $report [format "die                 %10.3f x %.3f um" $die_width $die_height]
 puts $report [format "utilization         %10.1f %%" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 close $report
-puts [read [open $build_dir/reports/floorplan.txt]]
+puts [file_text $build_dir/reports/floorplan.txt]
 
 write_db $build_dir/2_floorplan.odb

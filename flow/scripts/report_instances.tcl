@@ -46,4 +46,4 @@ foreach kind {logic clock scan_delay hold_delay repair spare tap macro} {
 puts $report [format "%-12s %7d" total $total]
 puts $report [format "%-12s %7d  (not in the total)" fill [expr {[dict exists $counts fill] ? [dict get $counts fill] : 0}]]
 close $report
-puts [read [open $build_dir/reports/instances_$stage.txt]]
+puts [file_text $build_dir/reports/instances_$stage.txt]

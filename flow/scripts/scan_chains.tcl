@@ -221,9 +221,7 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 }
 puts $report "synchronizer pairs kept together [dict size $partner], tie cells removed $removed_ties"
 close $report
-set report_file [open $build_dir/reports/scan_chains.txt]
-puts [read $report_file]
-close $report_file
+puts [file_text $build_dir/reports/scan_chains.txt]
 
 # LEGALIZE
 detailed_placement

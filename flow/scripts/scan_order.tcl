@@ -295,8 +295,6 @@ proc reorder_scan_chains {} {
         }
     }
     close $report
-    set report_file [open $build_dir/reports/scan_order.txt]
-    puts [read $report_file]
-    close $report_file
+    puts [file_text $build_dir/reports/scan_order.txt]
     estimate_parasitics -placement
 }

@@ -112,7 +112,7 @@ check -assert -mapped
 # COUNT BY UNIT
 # Areas are of standard cells alone, the macros are counted as cells.
 tee -q -o $build_dir/reports/synth_stat.json stat -json {*}$cell_liberty_args
-set text [read [open $build_dir/reports/synth_stat.json]]
+set text [file_text $build_dir/reports/synth_stat.json]
 set stat [json::json2dict [string range $text [string first "\n\{" $text] end]]
 set report [open $build_dir/reports/synth_units.txt w]
 puts $report [format "%-14s %8s %8s %10s" instance cells flops area_um2]

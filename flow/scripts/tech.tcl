@@ -1,8 +1,15 @@
 source flow/config.tcl
 package require json
 
+proc file_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+
 # DESIGN
-set design [json::json2dict [read [open $design_json]]]
+set design [json::json2dict [file_text $design_json]]
 set top [dict get $design top]
 set rtl_files [dict get $design files]
 set design_macros [dict get $design macros]
