@@ -5,7 +5,7 @@ KLAYOUT ?= klayout
 BACKEND := $(COMMON) flow/backend.tcl
 INPUTS_scan_chains := $(BACKEND) flow/scripts/scan_chains.tcl
 INPUTS_cts := $(BACKEND) flow/scripts/clock_balance.tcl flow/scripts/cts.tcl flow/constraints/func.sdc
-INPUTS_repair_cts := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/scan_order.tcl flow/scripts/repair_cts.tcl flow/constraints/func.sdc
+INPUTS_repair_cts := $(BACKEND) flow/scripts/clock_balance.tcl flow/scripts/scan_hold.tcl flow/scripts/scan_order.tcl flow/scripts/repair_cts.tcl flow/constraints/func.sdc
 INPUTS_global_route := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/global_route.tcl flow/constraints/func.sdc
 INPUTS_detail_route := $(BACKEND) flow/scripts/detail_route.tcl
 INPUTS_eco := $(BACKEND) flow/scripts/scan_hold.tcl flow/scripts/clock_balance.tcl flow/scripts/eco_trim.tcl flow/scripts/eco.tcl flow/constraints/func.sdc
@@ -30,9 +30,23 @@ $(BUILD_DIR)/13_global_route.odb: $(BUILD_DIR)/global_route.hash $(BUILD_DIR)/12
 $(BUILD_DIR)/14_detail_route.odb: $(BUILD_DIR)/detail_route.hash $(BUILD_DIR)/13_global_route.odb
 	$(call run_openroad,detail_route)
 
-# Timing repair on the extracted wires of the routed block, then routing again.
-$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/14_detail_route.odb
-	$(call run_openroad,eco)
+# ECO ROUNDS
+# Timing repair on the extracted wires of the routed block, then routing
+# again, one session a round.
+$(BUILD_DIR)/15_eco_1.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/14_detail_route.odb
+	$(call run_openroad,eco,1)
+
+$(BUILD_DIR)/15_eco_2.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/15_eco_1.odb
+	$(call run_openroad,eco,2)
+
+$(BUILD_DIR)/15_eco_3.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/15_eco_2.odb
+	$(call run_openroad,eco,3)
+
+$(BUILD_DIR)/15_eco_4.odb: $(BUILD_DIR)/eco.hash $(BUILD_DIR)/15_eco_3.odb
+	$(call run_openroad,eco,4)
+
+$(BUILD_DIR)/15_eco.odb: $(BUILD_DIR)/15_eco_4.odb
+	@ln -sf $(<F) $@
 
 # Threshold-voltage swaps on the routed wires, with no routing after them.
 $(BUILD_DIR)/16_eco_vt.odb: $(BUILD_DIR)/eco_vt.hash $(BUILD_DIR)/15_eco.odb

@@ -7,6 +7,11 @@ proc clock_pin_arrival {iterm} {
     return [get_property $pin arrival_max_rise]
 }
 
+proc clock_pin_slew {iterm} {
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin slew_max_rise]
+}
+
 # The output pin that drives a net, and its instance.
 proc driver_iterm {net} {
     foreach iterm [$net getITerms] {
@@ -83,6 +88,31 @@ proc register_pins {net {macros 0}} {
         }
     }
     return $pins
+}
+
+# Register clock pins at or below every net of the tree under a net, macro
+# clock pins among them, by net name. One walk, from the leaves up.
+proc sinks_by_net {root_net} {
+    set table {}
+    foreach net [lreverse [clock_nets_below $root_net]] {
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_clock_sink $iterm]} {
+                lappend sinks $iterm
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_tree_cell $inst] || $iterm ne [clock_input $inst]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[dict get $table [[$output getNet] getName]]
+                }
+            }
+        }
+        dict set table [$net getName] $sinks
+    }
+    return $table
 }
 
 # The mean of a list of numbers.

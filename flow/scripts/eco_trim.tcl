@@ -1,34 +1,19 @@
 # ECO TRIMS
-# Fine corrections that the ECO stage makes on extracted wires
-# (flow/scripts/eco.tcl). Sourced after flow/scripts/clock_balance.tcl,
-# whose tree walks they use.
+# Corrections that the ECO rounds make on extracted wires. Sourced after
+# flow/scripts/clock_balance.tcl, whose tree walks they use.
 
 # CLOCK TREE TRIM
-# The balance moves whole subtrees by pads of about 24 ps at SS, which is more
-# than the window's band of 10 ps either side. On run r02's extracted wires the
-# window's clock pins spread over 39.0 ps at SS: its leaf buffers took their
-# inputs at 479 to 497 ps, and a BUFx12 took 30 ps to its pins with five
-# loads and 48 ps with twenty, so the decision flops' heavy leaves came last
-# (about 545 ps) and the seen-bit and older-entry leaves first (about 511).
-# The trim resizes the buffers of a scope's subtrees, top-down, one at a time,
-# each to the buffer of the list whose subtree's clock pins come nearest the
-# scope's median on average, as measured on the loaded parasitics after the
-# swap; a subtree already within the tolerance is left. A buffer is
-# taken only while the slew at SS on its own net's pins stays at or under the
-# larger of trim_slew_ps and the slew it had. Leaves alone were not enough on
-# run r02's final database: each larger leaf buffer loaded the shared buffer
-# above, and the decision flops' leaves gained 10 ps each while the buffer
-# above lost as much (a test with leaves only: 39.0 to 36.7 ps). Top-down, the
-# shared buffer is sized first.
-# Every master of the list is tried, whichever way the subtree is off, since
-# a buffer's delay does not follow its drive: on run r14's sign-off
-# extraction at SS, window leaf clkbuf_leaf_15_window_clock (BUFx8, five
-# pins, 13.7 ps before the median) clocked its pins at a mean of 503.6 ps
-# with BUFx4, 499.6 with BUFx8, 498.8 with BUFx5, 493.4 with BUFx4f and 491.0
-# with BUFx6f, so the smaller masters that a list ordered by drive offered
-# it were all earlier, and the trim left it. BUFx2 to BUFx4 (BUFx4 is the
-# pad master, so pads are sized too) give the early subtrees later choices;
-# the slew cap holds them to light loads.
+# The balance moves whole subtrees by pads of about 24 ps at SS, more than
+# the window's band of 10 ps either side, and a leaf's delay depends on its
+# load as much as on its size. The trim resizes the buffers of a scope's
+# subtrees one at a time, top-down, so that a shared buffer is sized before
+# the leaves below it. Each takes the master of the list whose subtree's
+# clock pins come nearest the scope's median on average, measured after the
+# swap, and a subtree already within the tolerance is left.
+# Every master of the list is tried whichever way the subtree is off,
+# because a buffer's delay does not follow its drive strength on these
+# wires. A master is taken only while the slew at SS on its own net's pins
+# stays at or under the larger of trim_slew_ps and the slew it had.
 set trim_masters {
     BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
     BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
@@ -36,12 +21,7 @@ set trim_masters {
     BUFx24_ASAP7_75t_L
 }
 set trim_groups {u_window.* 3}            ;# scope on instance names, tolerance in ps
-set trim_slew_ps 50                       ;# ps at SS, pins of a downsized buffer's net
-
-proc clock_pin_slew {iterm} {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin slew_max_rise]
-}
+set trim_slew_ps 50                       ;# ps at SS, pins of a resized buffer's net
 
 # Mean judged arrival of the given clock pins, and the worst slew on a net's
 # own input pins.
@@ -62,9 +42,10 @@ proc trim_tree {root_net groups report} {
     global trim_masters trim_slew_ps
     set db [ord::get_db]
     set changed 0
+    set table [sinks_by_net $root_net]
     foreach {scope tolerance} $groups {
         set all {}
-        foreach iterm [register_pins $root_net 1] {
+        foreach iterm [dict get $table [$root_net getName]] {
             if {[string match $scope [[$iterm getInst] getName]]} {
                 set value [judged_arrival $iterm]
                 if {$value ne ""} {
@@ -82,7 +63,7 @@ proc trim_tree {root_net groups report} {
             set original [[$driver getMaster] getName]
             set position [lsearch -exact $trim_masters $original]
             if {$position < 0} continue
-            set sinks [register_pins $net 1]
+            set sinks [dict get $table [$net getName]]
             if {![llength $sinks]} continue
             set inside 1
             foreach iterm $sinks {
@@ -119,22 +100,16 @@ proc trim_tree {root_net groups report} {
 }
 
 # ENABLE NET SPLIT
-# The scan enable reaches 10,591 pins through 183 buffers, the port's and
-# repair_design's (run r02). In r02 one of its nets had 67 pins over 34 x 30 um,
-# and the counter clock gates at its far end saw 0.37 ns at sign-off against
-# the Liberty limit of 0.32 ns: the first ECO round's repair mended it on its
-# extraction, and the next routing undid it. A net of the enable's tree whose
-# pins other than buffers spread wider than split_span_um (half perimeter of
-# their box) or number more than split_loads is split: those on one side of
-# the median along the box's longer side move to a new buffer, placed at
-# their centre and driven from the net itself, and the rest stay, with the
-# buffers. Each half is judged again. The far pins thus hang
-# behind one short-wired buffer, and the nets above are left as repair made
-# them. Splitting from the net's input instead gathered the copies on the
-# input net, whose slew then rose to 0.53 ns on estimates (a test on run r02's
-# final database); splitting only nets that drive no buffer left the net of
-# the worst pins, which also drives two of repair's buffers, as it was (trial
-# b13, 0.360 ns on the second round's extraction).
+# The scan enable reaches over ten thousand pins through the port's and the
+# repair's buffers, and a wide net of its tree at the counter clock gates
+# can miss the slew limit on the routed wires after a repair that met it on
+# the last round's. A net of the enable's tree whose pins other than buffers
+# spread wider than split_span_um (half perimeter of their box) or number
+# more than split_loads is split. The pins on one side of the median along
+# the box's longer side move to a new buffer placed at their centre and
+# driven from the net itself, and each half is judged again. Splitting from
+# the net's input instead gathers the copies on the input net, whose slew
+# then rises.
 set split_span_um 50
 set split_loads 48
 set split_master BUFx6f_ASAP7_75t_L       ;# the new buffers; a half drives at most 48 pins in the box
@@ -174,19 +149,12 @@ proc split_enable_nets {port report} {
 
 # SLOW NET SPLIT
 # repair_design places its buffers by its own estimate of a net's wire, so a
-# net that the router made far more resistive than that estimate keeps its
-# slow pins: in run r11, net9415 (wire9417, BUFx16f, 41 loads over 34.8 x
-# 28.9 um in u_balancer) read a pi model of 2.4 kOhm on its extraction,
-# 101 ps of wire delay and up to 0.374 ns of slew at its far pins in each of
-# the four rounds, and 0.331 ns at sign-off against 0.32; repair_design with
-# a 20% margin on sign-off's extraction inserted nothing on it (a test on
-# r11's routed database), and two more nets stood over that margin (0.298
-# and 0.257 ns). After repair_design, each net (clock nets apart) whose
-# worst load pin reads more slew than the limit less slew_margin percent,
-# at any loaded corner, is split as the scan enable's nets are: the loads on
-# one side of the median along the longer side of their box move to a new
-# buffer at their centre, driven from the net itself. The new nets are
-# estimated after the split, and the next round judges them on their wires.
+# net that the router made far more resistive keeps its slow pins whatever
+# the repair's margin. After repair_design, each net (clock nets apart)
+# whose worst load pin reads more slew than the limit less slew_margin
+# percent, at any loaded corner, is split as the enable's nets are. The new
+# nets are estimated after the split, and the next round judges them on
+# their wires.
 set data_slew_limit_ps 320                ;# max_transition of the kit's cell pins, SS and FF
 
 proc split_slow_nets {limit_ps margin_percent report} {

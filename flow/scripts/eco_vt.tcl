@@ -1,31 +1,22 @@
 # THRESHOLD-VOLTAGE ECO ON THE ROUTED BLOCK
-# The ECO stage repairs on each round's extraction and then routes every
-# signal net again, and that reroute moves the near-critical paths by tens of
-# picoseconds: in run r12 the last round repaired setup to +40.3 ps and sign-off
-# read +12.2; in r11 the last round's +26.0 ps read -24.6 ps at sign-off. This
-# stage changes no wire. It only swaps cells for flavours of another threshold
-# voltage, whose layouts in the kit differ from each other in the implant
-# layers alone (the cell LEFs of the three flavours differ only there), so
-# the routed wires and their extraction stay valid and the slack reached on
-# them is the slack that sign-off reads.
-# The swaps are made here with odb's swapMaster under the extraction, not by
-# the resizer: the resizer's swaps stopped with a segmentation fault in the
-# global router's callback, and inside an incremental global route session
-# they took up the wires of the swapped cells' nets (67 nets for 22 cells,
-# trial b25). A swap keeps the extracted parasitics of the cell's nets
-# (tried on run r11's routed database), so the timing after it is exact.
-# Each pass takes the cells of the data paths whose setup slack at SS is
-# under eco_vt_target_ps plus eco_vt_margin_ps (the worst path of up to
-# eco_vt_paths endpoints) and makes each one step faster (RVT to LVT, LVT to
-# SLVT: the kit's regular flavour is its slowest; a first version that took
-# LVT to RVT slowed place5513, a BUFx3, from 56.3 to 70.6 ps on r11's block);
-# clock-tree cells, registers, clock gates and latches keep their flavour.
-# Then the swapped cells on any path that misses hold are put back, and the
-# stage prints what it leaves.
-# Ahead of these passes, the window's tree cells are trimmed by flavour to
-# the window's skew at SS and FF (flow/scripts/vt_trim.tcl), so that the
-# passes judge the clock arrivals that sign-off reads. Sign-off read the stage's own setup figures on
-# run r11's block (+8.9 ps, trial b25) and run r14's (+18.0 ps, trial b27).
+# The reroute after each ECO round moves near-critical paths by tens of
+# picoseconds, so the slack that a round repairs to is not the slack that
+# sign-off reads. This stage changes no wire. It only swaps cells for
+# another threshold-voltage flavour, whose layouts in the kit differ in the
+# implant layers alone, so the routed wires and their extraction stay valid
+# and the slack reached on them is the slack that sign-off reads.
+# The swaps use odb's swapMaster under the extraction, not the resizer. The
+# resizer's swaps stop with a segmentation fault in the global router's
+# callback, and inside an incremental global route they take up the wires
+# of the swapped cells' nets. A swap keeps the extracted parasitics of the
+# cell's nets, so the timing after it is exact.
+# First the window's tree cells are trimmed by flavour (vt_trim.tcl), so
+# that the passes judge the clock arrivals that sign-off reads. Each pass
+# then takes the cells of the data paths whose setup slack at SS is under
+# eco_vt_target_ps plus eco_vt_margin_ps and makes each one step faster
+# (RVT to LVT, LVT to SLVT: the kit's regular flavour is its slowest).
+# Clock-tree cells, registers, clock gates and latches keep their flavour.
+# Then the swapped cells on any path that misses hold are put back.
 source flow/scripts/tech.tcl
 source flow/backend.tcl
 source flow/scripts/clock_balance.tcl
@@ -123,9 +114,9 @@ puts [format "start: setup %s ps, hold %s ps" [slack max] [slack min]]
 
 # WINDOW FLAVOUR TRIM
 set trim_report [open $build_dir/reports/eco_vt_trim.txt w]
-vt_trim [[$block findBTerm clk] getNet] $trim_report
+set trim_swaps [vt_trim [[$block findBTerm clk] getNet] $trim_report]
 close $trim_report
-puts [read [open $build_dir/reports/eco_vt_trim.txt]]
+puts [file_text $build_dir/reports/eco_vt_trim.txt]
 
 # SETUP PASSES
 set original {}
@@ -176,7 +167,7 @@ dict for {name old} $original {
 if {[llength [$block getInsts]] != $instances_before || [routed_nets] != $routed_before} {
     error "instances $instances_before -> [llength [$block getInsts]], routed nets $routed_before -> [routed_nets]"
 }
-puts [format "final: %d swaps, setup %s ps, hold %s ps on the routed wires (SS and FF in one session)" \
-    $swaps [slack max] [slack min]]
+puts [format "final: %d data-path swaps, %d window tree swaps, setup %s ps, hold %s ps on the routed wires (SS and FF in one session)" \
+    $swaps $trim_swaps [slack max] [slack min]]
 report_check_types -max_slew -max_capacitance
 write_db $build_dir/16_eco_vt.odb

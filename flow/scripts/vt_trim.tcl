@@ -1,25 +1,13 @@
 # WINDOW FLAVOUR TRIM
-# The last correction of the window subtree's skew, made by the stage that
-# changes no wire (flow/scripts/eco_vt.tcl). Sourced after
-# flow/scripts/clock_balance.tcl, whose tree walks it uses.
-#
-# The ECO stage's trim (flow/scripts/eco_trim.tcl) resizes the window's
-# buffers on one round's extraction, and the routing after it moves the
-# window again: run r17 (commit 5027841) read the window at 488.1 to 527.6 ps
-# at SS at the start of its fourth round, after its third round's trim, and
-# its last trim, judged at SS alone, left 28.6 ps at SS and 35.0 ps at FF at
-# sign-off against 30. The earliest FF pins were on leaves that the trim had
-# made BUFx4 to bring them later at SS.
-# This trim swaps a window tree cell for another threshold-voltage flavour of
-# the same cell (the kit's flavours differ in their implant layers alone, so
-# the routed wires and their extraction stay valid) and judges the window's
-# clock pins at SS and at FF, each at its own late arrival, on the routed
-# block's extraction: what it reads is what the window skew check reads.
-# A probe on run r17's routed block with its sign-off extraction went from
-# 28.6 / 29.7 / 35.0 ps at SS / TT / FF to 25.6 / 21.2 / 27.1 ps in four
-# swaps (a first version that took a swap only where it lowered the worse
-# corner's spread).
-#
+# The last correction of the window subtree's skew, made on the final wires
+# by the stage that changes no wire (flow/scripts/eco_vt.tcl), after the ECO
+# rounds' trim, which judges SS alone and whose reroute moves the window
+# again. Sourced after flow/scripts/clock_balance.tcl, whose tree walks it
+# uses, and it reads slack through eco_vt.tcl's slack.
+# A window tree cell is swapped for another threshold-voltage flavour of
+# the same cell (the kit's flavours differ in their implant layers alone,
+# so the routed wires and their extraction stay valid). The window's clock
+# pins are judged at SS and at FF, each at its own late arrival.
 # Each move looks at the earliest and the latest window pin at each corner,
 # at the tree cells above them whose clock pins all lie in the window, and
 # at every other flavour of each such cell (RVT is the kit's slowest
@@ -65,14 +53,8 @@ proc vt_flavours {master_name} {
     return $found
 }
 
-proc worst_slacks {} {
-    list [sta::format_time [sta::worst_slack_cmd max] 3] [sta::format_time [sta::worst_slack_cmd min] 3]
-}
-
 proc net_pin_slews {net} {
-    lmap iterm [$net getITerms] {
-        expr {[$iterm isOutputSignal] ? [continue] : [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]}
-    }
+    lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [clock_pin_slew $iterm]}}
 }
 
 proc scope_spreads {arrivals} {
@@ -85,13 +67,14 @@ proc scope_spreads {arrivals} {
 proc vt_trim {root_net report} {
     global macro_lead_ps vt_trim_scope vt_trim_moves vt_trim_gain_ps vt_trim_floor_ps vt_trim_slew_ps
     set db [ord::get_db]
+    set table [sinks_by_net $root_net]
 
     # The scope's clock pins, each with its judged lead (macros count
     # macro_lead_ps later, as in the skew check).
     set sinks {}
     set pins {}
     set index {}
-    foreach iterm [register_pins $root_net 1] {
+    foreach iterm [dict get $table [$root_net getName]] {
         if {![string match $vt_trim_scope [[$iterm getInst] getName]]} continue
         dict set index $iterm [llength $pins]
         lappend sinks $iterm
@@ -107,8 +90,8 @@ proc vt_trim {root_net report} {
     # the pins below that net and no others.
     set cells {}
     set below {}
-    foreach net [clock_nets_below $root_net] {
-        set net_sinks [register_pins $net 1]
+    dict for {name net_sinks} $table {
+        set net [[ord::get_db_block] findNet $name]
         set inside [llength $net_sinks]
         set indices {}
         foreach iterm $net_sinks {
@@ -118,7 +101,7 @@ proc vt_trim {root_net report} {
                 set inside 0
             }
         }
-        dict set below [$net getName] $indices
+        dict set below $name $indices
         set driver [driver_of $net]
         if {!$inside || $driver eq "NULL" || ![is_tree_cell $driver]} continue
         if {[llength [vt_flavours [[$driver getMaster] getName]]] < 2} continue
@@ -130,7 +113,8 @@ proc vt_trim {root_net report} {
         dict set arrivals $scene [lmap pin $pins {expr {[scene_arrival [lindex $pin 0] $scene] + [lindex $pin 1]}}]
     }
     lassign [scope_spreads $arrivals] spread_ss spread_ff
-    lassign [worst_slacks] setup hold
+    set setup [slack max]
+    set hold [slack min]
     set setup_floor [expr {min($setup, $vt_trim_floor_ps)}]
     set hold_floor [expr {min($hold, $vt_trim_floor_ps)}]
     puts $report [format "flavour trim of %s: %d clock pins, %d cells; %.1f ps at SS, %.1f ps at FF; setup %.1f ps, hold %.1f ps" \
@@ -186,7 +170,8 @@ proc vt_trim {root_net report} {
             lassign [dict get $cells $name] driver output_net
             set slew_cap [expr {max([tcl::mathfunc::max {*}[net_pin_slews $output_net]], $vt_trim_slew_ps)}]
             $driver swapMaster [$db findMaster $flavour]
-            lassign [worst_slacks] setup hold
+            set setup [slack max]
+            set hold [slack min]
             if {[tcl::mathfunc::max {*}[net_pin_slews $output_net]] > $slew_cap || $setup < $setup_floor || $hold < $hold_floor} {
                 $driver swapMaster [$db findMaster $original]
                 continue
