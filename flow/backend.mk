@@ -117,7 +117,7 @@ $(VIEWS_DIR)/ridgway_mag.lef $(VIEWS_DIR)/ridgway_mag.v $(VIEWS_DIR)/ridgway_mag
 	@$(OPENROAD) flow/scripts/views.tcl > $(BUILD_DIR)/logs/views_abstract.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/views_abstract.log; exit 1)
 
-$(VIEWS_DIR)/ridgway_mag_%.lib $(VIEWS_DIR)/ridgway_mag_%.spef: $(BUILD_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/func.sdc
+$(VIEWS_DIR)/ridgway_mag_%.lib $(VIEWS_DIR)/ridgway_mag_%_early.lib $(VIEWS_DIR)/ridgway_mag_%.spef &: $(BUILD_DIR)/6_final.odb flow/scripts/views.tcl flow/constraints/func.sdc
 	@echo "views $*"
 	@CORNER=$* $(OPENROAD) flow/scripts/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/views_$*.log; exit 1)
@@ -128,7 +128,7 @@ $(VIEWS_DIR)/ridgway_mag_%.sdc: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/ridgway_ma
 	    (tail -30 $(BUILD_DIR)/logs/views_$*_sdc.log; exit 1)
 
 VIEWS := $(addprefix $(VIEWS_DIR)/ridgway_mag,.lef .v .gds) \
-         $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ridgway_mag_$(corner).lib $(VIEWS_DIR)/ridgway_mag_$(corner).spef) \
+         $(foreach corner,$(VIEW_CORNERS),$(addprefix $(VIEWS_DIR)/ridgway_mag_$(corner),.lib _early.lib .spef)) \
          $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ridgway_mag_$(mode).sdc)
 
 # The abstract and each timing model are read back as the chip would read them,
@@ -139,14 +139,24 @@ $(BUILD_DIR)/reports/views_%.tsv: $(VIEWS) flow/scripts/views_compare.tcl
 	@SIDE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/scripts/views_compare.tcl \
 	    > $(BUILD_DIR)/logs/views_compare_$*.log 2>&1 || (tail -30 $(BUILD_DIR)/logs/views_compare_$*.log; exit 1)
 
-$(BUILD_DIR)/reports/views_compare.rst: flow/scripts/views_compare.tcl \
-        $(foreach side,model block,$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/reports/views_$(side)_$(corner).tsv)) \
-        $(BUILD_DIR)/reports/views_netlist_tt.tsv
-	@tclsh flow/scripts/views_compare.tcl
-	@cat $@
-
-.PHONY: views views-compare
+# The comparison fails when a model figure is optimistic against the block or
+# more pessimistic than the script's limit.
+.PHONY: views views-compare views-compare-bad
 views: $(VIEWS)
 	@ls $(VIEWS_DIR)
 
-views-compare: $(BUILD_DIR)/reports/views_compare.rst
+views-compare: flow/scripts/views_compare.tcl \
+        $(foreach side,model block,$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/reports/views_$(side)_$(corner).tsv)) \
+        $(BUILD_DIR)/reports/views_netlist_tt.tsv
+	@tclsh flow/scripts/views_compare.tcl; status=$$?; cat $(BUILD_DIR)/reports/views_compare.rst; exit $$status
+
+# The raw model of write_timing_model, read as run v03 read its models, must
+# be rejected.
+views-compare-bad: $(BUILD_DIR)/reports/views_raw_tt.tsv $(BUILD_DIR)/reports/views_block_tt.tsv $(BUILD_DIR)/reports/views_netlist_tt.tsv
+	@if MODEL_SIDE=raw CORNERS=tt REPORT=views_compare_bad.rst tclsh flow/scripts/views_compare.tcl \
+	    > $(BUILD_DIR)/logs/views_compare_bad.log 2>&1; then echo "views-compare: the check passed a bad input"; exit 1; fi
+	@grep -q -E '^FAIL TT .* optimistic by' $(BUILD_DIR)/logs/views_compare_bad.log || \
+	    { echo "views-compare: the check failed without an optimistic figure"; cat $(BUILD_DIR)/logs/views_compare_bad.log; exit 1; }
+	@grep -E '^FAIL' $(BUILD_DIR)/logs/views_compare_bad.log
+	@echo "views-compare: rejected as expected"
+

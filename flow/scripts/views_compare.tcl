@@ -1,7 +1,13 @@
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ridgway_mag"}]
 set views_dir $build_dir/views
 set reports_dir $build_dir/reports
-set corners {ss tt ff}
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {ss tt ff}}]
+set model_side [expr {[info exists ::env(MODEL_SIDE)] ? $::env(MODEL_SIDE) : "model"}]
+set report_name [expr {[info exists ::env(REPORT)] ? $::env(REPORT) : "views_compare.rst"}]
+
+# The model may be later than the block on a late figure and earlier on an
+# early one, by no more than this.
+set pessimism_limit 20.0
 
 # PORT GROUPS
 # name, clock, inputs, outputs
@@ -66,7 +72,8 @@ if {![info exists ::env(SIDE)]} {
     set slacks [dict create]
     foreach side {model block} {
         foreach corner $corners {
-            foreach row [read_figures $reports_dir/views_${side}_$corner.tsv] {
+            set file_side [expr {$side eq "model" ? $model_side : $side}]
+            foreach row [read_figures $reports_dir/views_${file_side}_$corner.tsv] {
                 switch [lindex $row 0] {
                     figure {
                         lassign $row kind group figure value port
@@ -109,25 +116,40 @@ if {![info exists ::env(SIDE)]} {
     }
 
     # Model against block
+    # Pessimism is how much more the model demands than the block. A later
+    # setup or hold and a later late clock to output demand more, and so does
+    # an earlier early clock to output.
     set rows {}
+    set failures {}
     foreach corner $corners {
         foreach {group clock inputs outputs} $port_groups {
             foreach figure {setup hold clock_to_out_max clock_to_out_min} {
-                if {![dict exists $figures block $corner $group $figure]} continue
-                lassign [dict get $figures block $corner $group $figure] block_value port
-                if {[dict exists $figures model $corner $group $figure]} {
-                    set model_value [lindex [dict get $figures model $corner $group $figure] 0]
-                    set model_text [ps $model_value]
-                    set difference [ps [expr {$model_value - $block_value}]]
-                } else {
-                    set model_text "no arc"
-                    set difference ""
+                set label "[string toupper $corner] $group [string map {_ " "} $figure]"
+                if {![dict exists $figures block $corner $group $figure]} {
+                    lappend failures "$label: the block has no figure"
+                    continue
                 }
-                lappend rows [list [string toupper $corner] $group [string map {_ " "} $figure] $model_text [ps $block_value] $difference $port]
+                lassign [dict get $figures block $corner $group $figure] block_value port
+                if {![dict exists $figures model $corner $group $figure]} {
+                    lappend rows [list [string toupper $corner] $group [string map {_ " "} $figure] "no arc" [ps $block_value] "" "" $port]
+                    lappend failures "$label: the model has no arc"
+                    continue
+                }
+                set model_value [lindex [dict get $figures model $corner $group $figure] 0]
+                set pessimism [expr {$model_value - $block_value}]
+                if {$figure eq "clock_to_out_min"} {
+                    set pessimism [expr {-$pessimism}]
+                }
+                if {$pessimism < 0} {
+                    lappend failures "$label: optimistic by [ps [expr {-$pessimism}]] ps"
+                } elseif {$pessimism > $pessimism_limit} {
+                    lappend failures "$label: pessimism [ps $pessimism] ps over $pessimism_limit"
+                }
+                lappend rows [list [string toupper $corner] $group [string map {_ " "} $figure] [ps $model_value] [ps $block_value] [ps [expr {$model_value - $block_value}]] [ps $pessimism] $port]
             }
         }
     }
-    set comparison [table {{corner group figure model block "model - block" "worst port of the block"}} $rows]
+    set comparison [table {{corner group figure model block "model - block" pessimism "worst port of the block"}} $rows]
 
     # Netlist and SPEF against the database at TT
     set rows {}
@@ -178,15 +200,20 @@ if {![info exists ::env(SIDE)]} {
     }
     set chain_table [table {{input output clock flops}} $rows]
 
-    set report [open $reports_dir/views_compare.rst w]
-    puts $report "Timing model against the block (ps)\n\n$comparison\n"
+    set verdict "PASS every figure of the model is within 0 to $pessimism_limit ps of pessimism"
+    if {[llength $failures]} {
+        set verdict "FAIL [join $failures "\nFAIL "]"
+    }
+    set report [open $reports_dir/$report_name w]
+    puts $report "Timing model against the block (ps)\n\n$comparison\n\n$verdict\n"
     puts $report "Hand-off netlist against the database, TT (ps)\n\n$netlist_table\n"
     puts $report "Abstract pins\n\n$pin_table\n"
     puts $report "Obstructed layers: [join [lsort -unique $obstructions] {, }]\n"
     puts $report "Reference pins of the port budgets\n\n$latency_table\n"
     puts $report "Scan chains of the hand-off netlist\n\n$chain_table"
     close $report
-    exit
+    puts $verdict
+    exit [expr {[llength $failures] > 0}]
 }
 
 # READBACK SESSION
@@ -262,8 +289,18 @@ set sdc_file $views_dir/ridgway_mag_func.sdc
 # The model is placed alone in a top level whose ports carry the block's
 # names, so the block's SDC applies to it. Its reference pins lie inside the
 # block, so they are dropped and the budgets count from the clock port.
+# The late model serves setup and the early model hold. Both carry the OCV
+# derate already, so the SDC's derate is taken off the model cell. The raw
+# model, as write_timing_model gives it, is read alone and derated by the SDC,
+# as an input that the comparison must reject.
+if {$side eq "raw"} {
+    read_liberty -corner $corner $build_dir/logs/views_model_raw_$corner.lib
+}
 if {$side eq "model"} {
-    read_liberty -corner $corner $views_dir/ridgway_mag_$corner.lib
+    read_liberty -corner $corner -max $views_dir/ridgway_mag_$corner.lib
+    read_liberty -corner $corner -min $views_dir/ridgway_mag_${corner}_early.lib
+}
+if {$side in {model raw}} {
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
@@ -305,7 +342,7 @@ if {$side eq "model"} {
         lappend declarations "  $direction [expr {$is_bus ? "\[$high:0\] " : ""}]$name;"
         lappend connections ".$name\($name\)"
     }
-    set wrapper $build_dir/logs/views_top.v
+    set wrapper $build_dir/logs/views_top_${side}_$corner.v
     set handle [open $wrapper w]
     puts $handle "module ${top}_top ([join [dict keys $buses] {, }]);"
     puts $handle [join $declarations "\n"]
@@ -320,12 +357,17 @@ if {$side eq "model"} {
     close $handle
     set dropped [regsub -all { -reference_pin \[get_pins \{[^\}]*\}\]} $text "" text]
     regsub {current_design \S+\n} $text "" text
-    set model_sdc $build_dir/logs/views_model_func.sdc
+    set model_sdc $build_dir/logs/views_model_func_${side}_$corner.sdc
     set handle [open $model_sdc w]
     puts -nonewline $handle $text
     close $handle
     puts "reference pins dropped from $dropped port delays"
     read_sdc $model_sdc
+    if {$side eq "model"} {
+        set model_cells [get_lib_cells [list ridgway_mag_$corner/$top ridgway_mag_${corner}_early/$top]]
+        set_timing_derate -early -cell_delay 1.0 $model_cells
+        set_timing_derate -late -cell_delay 1.0 $model_cells
+    }
 }
 
 # BLOCK
