@@ -160,3 +160,14 @@ views-compare-bad: $(BUILD_DIR)/reports/views_raw_tt.tsv $(BUILD_DIR)/reports/vi
 	@grep -E '^FAIL' $(BUILD_DIR)/logs/views_compare_bad.log
 	@echo "views-compare: rejected as expected"
 
+# PIN ACCESS
+# The abstract is placed in a parent made up here, and every signal pin gets
+# one wire from a parent port through global and detailed routing.
+$(BUILD_DIR)/reports/pin_access.txt: $(VIEWS_DIR)/ridgway_mag.lef flow/scripts/pin_access.tcl
+	@echo "pin access"
+	@$(OPENROAD) flow/scripts/pin_access.tcl > $(BUILD_DIR)/logs/pin_access.log 2>&1 || \
+	    (tail -30 $(BUILD_DIR)/logs/pin_access.log; exit 1)
+
+.PHONY: pin-access
+pin-access: $(BUILD_DIR)/reports/pin_access.txt
+	@cat $<
