@@ -160,6 +160,19 @@ views-compare-bad: $(BUILD_DIR)/reports/views_raw_tt.tsv $(BUILD_DIR)/reports/vi
 	@grep -E '^FAIL' $(BUILD_DIR)/logs/views_compare_bad.log
 	@echo "views-compare: rejected as expected"
 
+# SHIFT MODE
+# The chip times shift on the netlist and SPEF with the resolved shift SDC.
+# Each corner is timed that way and from the database, a session each.
+$(BUILD_DIR)/reports/views_shift_%.tsv: $(VIEWS) flow/scripts/views_shift.tcl
+	@echo "views shift $*"
+	@SIDE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/scripts/views_shift.tcl \
+	    > $(BUILD_DIR)/logs/views_shift_$*.log 2>&1 || (tail -30 $(BUILD_DIR)/logs/views_shift_$*.log; exit 1)
+
+.PHONY: views-shift
+views-shift: $(foreach side,netlist block,$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/reports/views_shift_$(side)_$(corner).tsv))
+	@tclsh flow/scripts/views_shift.tcl
+	@cat $(BUILD_DIR)/reports/views_shift.rst
+
 # PIN ACCESS
 # The abstract is placed in a parent made up here, and every signal pin gets
 # one wire from a parent port through global and detailed routing.
