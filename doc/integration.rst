@@ -12,7 +12,7 @@ The block is signed off: run r18, ``make signoff`` from a clean checkout of
 commit e63c73b, reads SIGNOFF PASS and passes every check of our own, and
 ``signoff run --release`` on its database reads SIGNOFF PASS too. Every
 measured figure below comes from run r18, the release run, and from its views
-as read back in run v03. These figures sit in the tables marked *run r18*.
+as read back in run v04. These figures sit in the tables marked *run r18*.
 Figures in other tables are targets and constraints. What remains weak is
 listed under Open items.
 
@@ -38,10 +38,13 @@ repository.
      - ``ridgway_mag.lef``
      - CLASS BLOCK, signal pins on their edges, M1 to M8 obstructed over the
        whole outline, VDD and VSS on M9.
-   * - Timing model
+   * - Timing model, late
      - ``ridgway_mag_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - Functional mode, one corner a library: SS 0.63 V 100 C, TT 0.70 V 25 C,
-       FF 0.77 V 0 C.
+       FF 0.77 V 0 C. Read as the maximum library of its corner.
+   * - Timing model, early
+     - ``ridgway_mag_ss_early.lib``, ``_tt_early.lib``, ``_ff_early.lib``
+     - The same corners, read as the minimum library of each.
    * - Netlist
      - ``ridgway_mag.v``
      - Flat. Fillers and taps are left out, since they have no Liberty. The
@@ -105,8 +108,12 @@ are pin centres along the edge, measured from the die's lower left corner.
 The abstract obstructs M1 to M8 over the whole outline. M8 is obstructed
 because the block's own straps cross it from edge to edge. M9 holds nothing but
 the power pins. The signal pins lie under the obstruction of their own layer at
-the die edge, as OpenROAD writes the abstract, and pin access by the chip's
-router has not been tried yet.
+the die edge, as OpenROAD writes the abstract. OpenROAD's router reaches them
+nevertheless. In run v04 (``make pin-access``) the abstract was placed 9.6 um
+in from every side of a parent made up for the test, and each of the 398
+signal pins got one wire, on its own layer, from a parent port facing it.
+Global and detailed routing connected all 398 nets with no marker. Approaches
+from another layer or along the edge were not tried.
 
 Clocks
 ------
@@ -204,7 +211,11 @@ The mode is set by ``scan_en`` alone.
      - both 100 MHz
      - loading and unloading the scan chains, SRAM enables held off
 
-Both SDCs hold ``scan_en`` constant, so no path from it is timed. The chip
+Both SDCs hold ``scan_en`` constant, so no path from it is timed. The kit's
+clock gates carry a condition on their clock arcs under which OpenSTA passes
+no edge through a gate whose SE is high. Shift must therefore be timed with
+SEQ libraries whose clock-gate arcs lack that condition, as the block's
+sign-off does. The chip
 changes it with the clocks stopped, or leaves it time to settle, which the
 block's sign-off does not cover. Capture cycles run with ``scan_en`` low and are
 timed as the functional mode.
@@ -294,24 +305,66 @@ its group.
 Timing model
 ~~~~~~~~~~~~
 
-The models cover the functional mode only. Shift timing at the chip uses the
-netlist, the SPEF and the shift SDC. Read beside the block's own figures (run
-v03, on the views of run r18), the models differ in three ways, and the chip's
-timing should allow for them:
+Each corner has two models, which the chip reads as the maximum and minimum
+library of that corner:
 
-- Setup and hold at the inputs are 6 to 40 ps less demanding in the model,
-  because its check arcs carry no OCV derate.
-- The late clock to output is 10 to 19 ps later in the model, which is safe.
-- The model has one clock-to-output table per output, made from the latest
-  path. Its early clock to output is that table less the early derate, which
-  places the edge up to 138 ps later than the block does (``in_ready`` at SS).
-  Hold at the chip's flops that capture the block's outputs is therefore
-  judged against the early figures above, or on the netlist with its SPEF.
+.. list-table:: Timing models
+   :header-rows: 1
+
+   * - Library
+     - Read as
+     - Clock to output
+     - Serves
+   * - ``ridgway_mag_<corner>.lib``
+     - ``read_liberty -max``
+     - latest path, late derate
+     - setup at the chip and at the block's inputs
+   * - ``ridgway_mag_<corner>_early.lib``
+     - ``read_liberty -min``
+     - earliest path, early derate
+     - hold at the chip and at the block's inputs
+
+Both carry the same setup and hold arcs. Every figure already holds the
+block's OCV derate, so the chip must set the derate of the model cell to 1.0,
+early and late (``set_timing_derate -cell_delay 1.0`` on
+``ridgway_mag_*/ridgway_mag``). Otherwise the derate is counted twice, which
+is pessimistic but costs about 40 ps of clock to output at SS.
+
+The arcs count from the block's clock pin and hold no clock uncertainty and no
+driver in front of that pin, which the chip adds itself. They are made 5 ps
+more demanding than the block's own figures, because the chip's clock driver
+sees the model's pin as one lumped capacitance and the block's extracted clock
+net differently. That difference was up to 3.2 ps in run v04.
+
+Read beside the block's own figures, with the resolved func SDC and the same
+driver and load at every port, the models are never optimistic at SS, TT or
+FF. The model demands between 1.8 and 9.0 ps more than the block on every
+figure of every port group. ``make views-compare`` fails if any figure is
+optimistic or more than 20 ps pessimistic.
 
 The resolved SDC names registers inside the block as reference pins. Used with
 the model they must be dropped, and the budgets then count from the clock pin,
 earlier by the insertion delays in the clock table. Its derate lines for the
 SRAM library cells only warn when the SRAM Liberty is not read.
+
+The reset inputs carry setup arcs that come from the SDC's 1 ns bound on the
+wire to the first synchronizer stage, not from the clock. They are
+pessimistic against a check that credits the clock's insertion delay and are
+not part of the comparison. The clock-tree arcs of the clock pins
+(``min_clock_tree_path`` and ``max_clock_tree_path``) are left as
+``write_timing_model`` writes them, without derate.
+
+Shift timing
+~~~~~~~~~~~~
+
+There is no model of the shift mode. The chip times shift on the netlist, the
+SPEF of the corner and the resolved shift SDC, with the kit's clock-gate
+condition taken off as described under Modes.
+
+In run v04 that view gave the database's figures exactly at SS, TT and FF.
+At every corner the scan ports meet their 5 ns budgets with more than 4 ns
+to spare, and the worst slack of the mode is the hold slack of the
+functional path under Open items (5.2 ps at FF), checked in shift as well.
 
 Scan
 ----
@@ -427,8 +480,8 @@ SRAM release
 The block is built for the SRAM release that withdraws the two-port
 fakeregfile_128x64. It uses seven fakeram_256x64 (VLAN, class and flow tables)
 and sixteen fakeregfile_64x64 (the duplicate window). No view names the
-withdrawn macro. Each view script stops if one does, and run v03 checked all
-eleven files.
+withdrawn macro. Each view script stops if one does, and run v04 checked all
+fourteen files.
 
 Estimates
 ---------
@@ -461,10 +514,8 @@ weak, with the figures of run r18 (*Ridgway-MAG*, section Open items):
 - Two mutants of the counters' shared high-part incrementer survive the
   bench. The counter proof fails on both.
 
-The views add items of their own, measured in run v03:
+The views add items of their own, measured in run v04:
 
-- The models' check arcs carry no OCV derate, and their early clock to output
-  follows the latest path (see Timing model).
-- Pin access to the abstract's pins, under the obstruction of their own layer,
-  has not been tried with a router.
-- There is no timing model of the shift mode.
+- The timing models carry 1.8 to 9.0 ps of pessimism, most of it the 5 ps
+  margin for the clock driver, and they hold no shift mode.
+- Pin access was tried with one straight wire a pin, on the pin's own layer.

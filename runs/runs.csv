@@ -132,3 +132,4 @@ clean-checkout-window-flavour-trim,r18,e63c73b,13_global_route,0.3,0.0,10.0,,,
 clean-checkout-window-flavour-trim,r18,e63c73b,15_eco,14.1,,5.2,,0,
 clean-checkout-window-flavour-trim,r18,e63c73b,16_eco_vt,14.0,,5.2,,0,
 clean-checkout-window-flavour-trim,r18,e63c73b,6_final_signoff,14.0,0.0,5.2,,0,
+never-optimistic-views-shift-pin-access,v04,14c166e,6_final_views,,,,,,
