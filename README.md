@@ -133,7 +133,11 @@ r05 was stopped after 91 minutes in it.
 
 `make views` writes the hand-off views from the final database, and `make
 views-compare` reads them back and writes the comparison of run v01 (run
-v03 for release 1.1).
+v03 for release 1.1). Since run v04 it fails when a timing model is
+optimistic against the block or more than 20 ps pessimistic, and `make
+views-compare-bad` shows it rejecting a raw model. `make views-shift` times
+the shift mode through the hand-off netlist, and `make pin-access` routes a
+wire to every signal pin of the abstract in a parent made up for the test.
 
 Tools: Yosys with read_slang, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
 SymbiYosys with Z3, KLayout, the ASAP7 platform of OpenROAD-flow-scripts as
