@@ -76,7 +76,7 @@ read_spef $views_dir/ridgway_mag_$corner.spef
 # The model is written without the SDC's driving cell, which would otherwise
 # be counted into every input arc of the model.
 set ::clock_tree_built 1
-set sdc_text [read [open flow/constraints/func.sdc]]
+set sdc_text [file_text flow/constraints/func.sdc]
 set model_sdc $build_dir/logs/views_model_$corner.sdc
 set driving_lines {}
 set handle [open $model_sdc w]
