@@ -8,12 +8,14 @@ on a 1.0 GHz core clock and a 100 MHz APB clock. Its function and the cycle of
 every event at its ports are given in *Ridgway-MAG interface*, and the
 structure and budgets behind them in *Ridgway-MAG plan*.
 
-The block is signed off: run r18, ``make signoff`` from a clean checkout of
-commit e63c73b, reads SIGNOFF PASS and passes every check of our own, and
-``signoff run --release`` on its database reads SIGNOFF PASS too. Every
-measured figure below comes from run r18, the release run, and from its views
-as read back in run v04. These figures sit in the tables marked *run r18*.
-Figures in other tables are targets and constraints. What remains weak is
+The signed-off release is 1.1: run r18, ``make signoff`` from a clean
+checkout of commit e63c73b, reads SIGNOFF PASS and passes every check of our
+own, and ``signoff run --release`` on its database reads SIGNOFF PASS too.
+Every measured figure below comes from run r18 and from its views as read
+back in run v04, with the timing models of the current flow. These figures
+sit in the tables marked *run r18*. Figures in other tables are targets and
+constraints. The current flow adds spare cells, which r18's database does
+not hold, and its own clean runs (r19 and r20) do not yet pass sign-off, as
 listed under Open items.
 
 Views
@@ -401,18 +403,19 @@ Spare cells
 -----------
 
 The flow places spare cells so that a late logic change can be made in the
-metal layers alone. Run r18 predates them, so its database and views hold
-none. The figures here come from the detailed placement of the current flow.
+metal layers alone. Release 1.1 (run r18) predates them, so its database
+and views hold none. The figures here come from run r19, the first clean
+build with them.
 
 There are 24 clusters of 18 cells, 432 cells in all, of which 384 are
-gates. That is 1.0% of the 37,500 cells of the synthesized netlist, and
-48 um2 of cell area. The cluster centres lie on a fixed list in the
+gates. That is 1.0% of the 37,500 cells of the synthesized netlist. The
+cluster centres lie on a fixed list in the
 placement stage, spread over the free areas of the floorplan: the band under
 the south macro row, its channels, the band between the macro rows, and the
 columns west and east of the window. No centre lies in the window row or
 within 6 um below it, where the decision logic is placed. The detailed
-placement legalizes each cluster among the logic, and the clusters end 1.9 to
-3.5 um across.
+placement legalizes each cluster among the logic, and in run r19 the
+clusters ended 1.6 to 3.2 um across.
 
 .. list-table:: Contents of one cluster
    :header-rows: 1
@@ -599,8 +602,13 @@ weak, with the figures of run r18 (*Ridgway-MAG*, section Open items):
 - Setup at SS is met by 14.0 ps and the window subtree's skew by 4.9 ps at
   FF (25.1 ps against 30). Both rest on the SRAMs' typical views
   (Estimates).
-- Two mutants of the counters' shared high-part incrementer survive the
-  bench. The counter proof fails on both.
+- Mutant 24 of the counters' high-part mux survives the bench, which cannot
+  count to 2^37. The counter proof rejects it.
+
+The current flow's runs r19 and r20 built equal databases, but they miss the
+slew limit at 9 pins, leave one M4 routing marker, and spread the clock
+over 92.7 ps at SS (window subtree 66.1 ps at FF). Their views were not
+made, and no release is cut from them.
 
 The views add items of their own, measured in run v04:
 

@@ -123,6 +123,11 @@ ECO rounds (runs r01 to r17, trials b09 to b21):
   byte-equal detailed-route databases, rounds 1 and 2 gave byte-equal
   databases, and after round 4's repair the router's first pass read 5,123
   markers in r17 and 5,129 in r18.
+- Split into sessions of their own, the rounds repeat (r19 and r20 equal
+  file for file). An incremental global route started in such a session
+  stopped the resizer with GRT-0703 (trial b30), so the rounds route every
+  net afresh, and r19 lost 40 to 80 ps of setup to each reroute and missed
+  slew, routing and skew (runs/r19.rst).
 
 Threshold-voltage stage (runs r11 to r18, trials b25 to b29):
 

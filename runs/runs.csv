@@ -133,3 +133,10 @@ clean-checkout-window-flavour-trim,r18,e63c73b,15_eco,14.1,,5.2,,0,
 clean-checkout-window-flavour-trim,r18,e63c73b,16_eco_vt,14.0,,5.2,,0,
 clean-checkout-window-flavour-trim,r18,e63c73b,6_final_signoff,14.0,0.0,5.2,,0,
 never-optimistic-views-shift-pin-access,v04,14c166e,6_final_views,,,,,,
+eco-round-sessions-on-r18-round-2,b30,af45f43,15_eco_3,,,,,,
+access-proof-counter-mutants,f02,a24fc5f,formal,,,,,,
+clean-checkout-spares-eco-sessions,r19,c0a101c,13_global_route,-28.1,-2690.3,10.0,,,
+clean-checkout-spares-eco-sessions,r19,c0a101c,15_eco_4,-29.1,,1.7,,0,
+clean-checkout-spares-eco-sessions,r19,c0a101c,16_eco_vt,18.0,,1.7,,0,
+clean-checkout-spares-eco-sessions,r19,c0a101c,6_final_signoff,18.0,0.0,1.7,,1,
+clean-checkout-spares-eco-sessions-repeat,r20,c0a101c,6_final,18.0,0.0,1.7,,,
