@@ -136,7 +136,7 @@ $(VIEWS_DIR)/ridgway_mag_%.lib $(VIEWS_DIR)/ridgway_mag_%_early.lib $(VIEWS_DIR)
 	@CORNER=$* $(OPENROAD) flow/scripts/views.tcl > $(BUILD_DIR)/logs/views_$*.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/views_$*.log; exit 1)
 
-$(VIEWS_DIR)/ridgway_mag_%.sdc: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/ridgway_mag_tt.spef flow/scripts/views_sdc.tcl flow/constraints/%.sdc
+$(VIEWS_DIR)/ridgway_mag_%.sdc: $(BUILD_DIR)/6_final.odb $(VIEWS_DIR)/ridgway_mag_tt.spef flow/scripts/views_common.tcl flow/scripts/views_sdc.tcl flow/constraints/%.sdc
 	@echo "views $*.sdc"
 	@MODE=$* $(OPENROAD) flow/scripts/views_sdc.tcl > $(BUILD_DIR)/logs/views_$*_sdc.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/views_$*_sdc.log; exit 1)
@@ -148,7 +148,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/ridgway_mag,.lef .v .gds) \
 # The abstract and each timing model are read back as the chip would read them,
 # and the block is timed from the database and the hand-off SPEF, one corner a
 # session. The last step writes the comparison table of the run record.
-$(BUILD_DIR)/reports/views_%.tsv: $(VIEWS) flow/scripts/views_compare.tcl
+$(BUILD_DIR)/reports/views_%.tsv: $(VIEWS) flow/scripts/views_common.tcl flow/scripts/views_compare.tcl
 	@echo "views readback $*"
 	@SIDE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/scripts/views_compare.tcl \
 	    > $(BUILD_DIR)/logs/views_compare_$*.log 2>&1 || (tail -30 $(BUILD_DIR)/logs/views_compare_$*.log; exit 1)
@@ -159,7 +159,7 @@ $(BUILD_DIR)/reports/views_%.tsv: $(VIEWS) flow/scripts/views_compare.tcl
 views: $(VIEWS)
 	@ls $(VIEWS_DIR)
 
-views-compare: flow/scripts/views_compare.tcl \
+views-compare: flow/scripts/views_common.tcl flow/scripts/views_compare.tcl \
         $(foreach side,model block,$(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/reports/views_$(side)_$(corner).tsv)) \
         $(BUILD_DIR)/reports/views_netlist_tt.tsv
 	@tclsh flow/scripts/views_compare.tcl; status=$$?; cat $(BUILD_DIR)/reports/views_compare.rst; exit $$status
@@ -177,7 +177,7 @@ views-compare-bad: $(BUILD_DIR)/reports/views_raw_tt.tsv $(BUILD_DIR)/reports/vi
 # SHIFT MODE
 # The chip times shift on the netlist and SPEF with the resolved shift SDC.
 # Each corner is timed that way and from the database, a session each.
-$(BUILD_DIR)/reports/views_shift_%.tsv: $(VIEWS) flow/scripts/views_shift.tcl
+$(BUILD_DIR)/reports/views_shift_%.tsv: $(VIEWS) flow/scripts/views_common.tcl flow/scripts/views_shift.tcl
 	@echo "views shift $*"
 	@SIDE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/scripts/views_shift.tcl \
 	    > $(BUILD_DIR)/logs/views_shift_$*.log 2>&1 || (tail -30 $(BUILD_DIR)/logs/views_shift_$*.log; exit 1)
@@ -190,7 +190,7 @@ views-shift: $(foreach side,netlist block,$(foreach corner,$(VIEW_CORNERS),$(BUI
 # PIN ACCESS
 # The abstract is placed in a parent made up here, and every signal pin gets
 # one wire from a parent port through global and detailed routing.
-$(BUILD_DIR)/reports/pin_access.txt: $(VIEWS_DIR)/ridgway_mag.lef flow/scripts/pin_access.tcl
+$(BUILD_DIR)/reports/pin_access.txt: $(VIEWS_DIR)/ridgway_mag.lef flow/scripts/views_common.tcl flow/scripts/pin_access.tcl
 	@echo "pin access"
 	@$(OPENROAD) flow/scripts/pin_access.tcl > $(BUILD_DIR)/logs/pin_access.log 2>&1 || \
 	    (tail -30 $(BUILD_DIR)/logs/pin_access.log; exit 1)

@@ -1,4 +1,5 @@
 source flow/scripts/tech.tcl
+source flow/scripts/views_common.tcl
 set views_dir $build_dir/views
 set work_dir $build_dir/pin_access
 file mkdir $work_dir
@@ -29,13 +30,7 @@ foreach mterm [$master getMTerms] {
         dict set buses $name [list [string tolower [$mterm getIoType]] $bit [string match {*\[*} [$mterm getName]]]
     }
 }
-set declarations {}
-set connections {}
-dict for {name shape} $buses {
-    lassign $shape direction high is_bus
-    lappend declarations "  $direction [expr {$is_bus ? "\[$high:0\] " : ""}]$name;"
-    lappend connections ".$name\($name\)"
-}
+lassign [wrapper_ports $buses] declarations connections
 set parent ${top}_parent
 set netlist $work_dir/$parent.v
 set handle [open $netlist w]

@@ -1,3 +1,4 @@
+source flow/scripts/views_common.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ridgway_mag"}]
 set views_dir $build_dir/views
 set reports_dir $build_dir/reports
@@ -33,35 +34,6 @@ if {![info exists ::env(SIDE)]} {
 
     proc ps {value} {
         format %.1f $value
-    }
-
-    proc table {header rows} {
-        set widths {}
-        foreach column [lindex $header 0] {
-            lappend widths [string length $column]
-        }
-        foreach row $rows {
-            set index 0
-            foreach cell $row {
-                lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-                incr index
-            }
-        }
-        set rule [join [lmap width $widths { string repeat = $width }] "  "]
-        set lines [list $rule]
-        foreach row [concat $header [list $rule] $rows] {
-            if {$row eq $rule} {
-                lappend lines $rule
-                continue
-            }
-            set cells {}
-            foreach cell $row width $widths {
-                lappend cells [format %-${width}s $cell]
-            }
-            lappend lines [string trimright [join $cells "  "]]
-        }
-        lappend lines $rule
-        return [join $lines "\n"]
     }
 
     # figures: side corner group figure -> value
@@ -149,7 +121,7 @@ if {![info exists ::env(SIDE)]} {
             }
         }
     }
-    set comparison [table {{corner group figure model block "model - block" pessimism "worst port of the block"}} $rows]
+    set comparison [rst_table {{corner group figure model block "model - block" pessimism "worst port of the block"}} $rows]
 
     # Netlist and SPEF against the database at TT
     set rows {}
@@ -164,7 +136,7 @@ if {![info exists ::env(SIDE)]} {
     foreach check {setup hold} {
         lappend rows [list block "worst $check slack" [ps [dict get $slacks netlist tt $check]] [ps [dict get $slacks block tt $check]]]
     }
-    set netlist_table [table {{group figure "netlist and SPEF" "database and SPEF"}} $rows]
+    set netlist_table [rst_table {{group figure "netlist and SPEF" "database and SPEF"}} $rows]
 
     # Pins of the abstract
     set by_place [dict create]
@@ -183,7 +155,7 @@ if {![info exists ::env(SIDE)]} {
         }
         lappend rows [list {*}$place [llength $names] [join $buses ", "]]
     }
-    set pin_table [table {{edge layer shapes ports}} $rows]
+    set pin_table [rst_table {{edge layer shapes ports}} $rows]
 
     # Mean clock arrival of the port budgets
     set rows {}
@@ -191,14 +163,14 @@ if {![info exists ::env(SIDE)]} {
         lassign $latency corner clock pin early late
         lappend rows [list [string toupper $corner] $clock $pin [ps $early] [ps $late]]
     }
-    set latency_table [table {{corner clock "reference pin" "early (ps)" "late (ps)"}} $rows]
+    set latency_table [rst_table {{corner clock "reference pin" "early (ps)" "late (ps)"}} $rows]
 
     # Scan chains of the hand-off netlist
     set rows {}
     foreach chain [lsort -dictionary -index 0 $chains] {
         lappend rows $chain
     }
-    set chain_table [table {{input output clock flops}} $rows]
+    set chain_table [rst_table {{input output clock flops}} $rows]
 
     set verdict "PASS every figure of the model is within 0 to $pessimism_limit ps of pessimism"
     if {[llength $failures]} {
@@ -335,13 +307,7 @@ if {$side in {model raw}} {
         emit obstruction [[$box getTechLayer] getName]
     }
 
-    set declarations {}
-    set connections {}
-    dict for {name shape} $buses {
-        lassign $shape direction high is_bus
-        lappend declarations "  $direction [expr {$is_bus ? "\[$high:0\] " : ""}]$name;"
-        lappend connections ".$name\($name\)"
-    }
+    lassign [wrapper_ports $buses] declarations connections
     set wrapper $build_dir/logs/views_top_${side}_$corner.v
     set handle [open $wrapper w]
     puts $handle "module ${top}_top ([join [dict keys $buses] {, }]);"

@@ -1,5 +1,6 @@
 source flow/scripts/tech.tcl
 source flow/backend.tcl
+source flow/scripts/views_common.tcl
 set mode $::env(MODE)
 set views_dir $build_dir/views
 file mkdir $views_dir
@@ -11,36 +12,7 @@ file mkdir $views_dir
 set_thread_count $thread_count
 
 # CLOCK GATES
-# The kit's clock gates carry a when condition on their clock arcs, under
-# which OpenSTA passes no edge through a gate whose SE is high. Shift mode
-# would then measure the free-running registers alone. The sign-off run reads
-# the SEQ libraries with that condition taken off the clock arcs, and so do
-# we, from copies.
-set gate_condition {when : "(ENA) + (!ENA * SE)";}
-set copies_dir $build_dir/logs/views_liberty
-file mkdir $copies_dir
-set tt_libs {}
-foreach lib [dict get $cell_libs tt] {
-    if {[string match *_SEQ_* $lib]} {
-        set handle [open $lib]
-        set lines {}
-        set previous ""
-        foreach line [split [read $handle] "\n"] {
-            if {[string trim $line] eq $gate_condition && [string match "*timing_type : combinational*" $previous]} {
-                set line [string map [list $gate_condition ""] $line]
-            }
-            lappend lines $line
-            set previous $line
-        }
-        close $handle
-        set lib $copies_dir/[file tail $lib]
-        set handle [open $lib w]
-        puts -nonewline $handle [join $lines "\n"]
-        close $handle
-    }
-    lappend tt_libs $lib
-}
-dict set cell_libs tt $tt_libs
+dict set cell_libs tt [gate_free_libraries [dict get $cell_libs tt] $build_dir/logs/views_liberty]
 
 # CONSTRAINTS
 read_libraries tt

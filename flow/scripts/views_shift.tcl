@@ -1,3 +1,4 @@
+source flow/scripts/views_common.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/ridgway_mag"}]
 set views_dir $build_dir/views
 set reports_dir $build_dir/reports
@@ -33,26 +34,8 @@ if {![info exists ::env(SIDE)]} {
         }
     }
     set header {corner figure "netlist and SPEF" "database and SPEF" difference "worst point of the block"}
-    set widths [lmap column $header { string length $column }]
-    foreach row $rows {
-        set index 0
-        foreach cell $row {
-            lset widths $index [expr {max([lindex $widths $index], [string length $cell])}]
-            incr index
-        }
-    }
-    set rule [join [lmap width $widths { string repeat = $width }] "  "]
-    set lines [list $rule]
-    foreach row [concat [list $header] [list $rule] $rows] {
-        if {$row eq $rule} {
-            lappend lines $rule
-            continue
-        }
-        lappend lines [string trimright [join [lmap cell $row width $widths { format %-${width}s $cell }] "  "]]
-    }
-    lappend lines $rule
     set handle [open $reports_dir/views_shift.rst w]
-    puts $handle "Shift mode, hand-off netlist against the database (ps)\n\n[join $lines "\n"]"
+    puts $handle "Shift mode, hand-off netlist against the database (ps)\n\n[rst_table [list $header] $rows]"
     close $handle
     exit
 }
@@ -67,31 +50,7 @@ set_thread_count $thread_count
 # The SEQ libraries are read from copies whose clock-gate arcs carry no when
 # condition, as in the resolved SDC's session, so the gated registers are
 # timed while SE is high.
-set gate_condition {when : "(ENA) + (!ENA * SE)";}
-set copies_dir $build_dir/logs/views_liberty_$corner
-file mkdir $copies_dir
-set libs {}
-foreach lib [dict get $cell_libs $corner] {
-    if {[string match *_SEQ_* $lib]} {
-        set handle [open $lib]
-        set lines {}
-        set previous ""
-        foreach line [split [read $handle] "\n"] {
-            if {[string trim $line] eq $gate_condition && [string match "*timing_type : combinational*" $previous]} {
-                set line [string map [list $gate_condition ""] $line]
-            }
-            lappend lines $line
-            set previous $line
-        }
-        close $handle
-        set lib $copies_dir/[file tail $lib]
-        set handle [open $lib w]
-        puts -nonewline $handle [join $lines "\n"]
-        close $handle
-    }
-    lappend libs $lib
-}
-dict set cell_libs $corner $libs
+dict set cell_libs $corner [gate_free_libraries [dict get $cell_libs $corner] $build_dir/logs/views_liberty_$corner]
 read_libraries [list $corner]
 
 if {$side eq "block"} {
