@@ -36,9 +36,9 @@ The synthesized netlist and the databases of the floorplan to scan stages
 were compared by ``cmp`` as well and are equal. r20's sign-off run read the
 same verdict with the same failing items, and its runs/signoff.csv and all
 106 figures of its report equal r19's but one, the run time of the RTL
-simulation (rtl_simulation_s). r20's own checks were still running when this
-record was written. Those that had ended (four-state reset, scan shift, and
-the clock skew in func mode at SS and TT) printed r19's figures.
+simulation (rtl_simulation_s). r20's own checks, proofs and instance report
+printed r19's figures and verdicts line for line, and r20 ended at 09:50
+with status 2, as r19 did.
 
 The same script run on r17's and r18's build folders reads 13 of 22 files
 different (the four round databases missing from their flow), so it rejects
