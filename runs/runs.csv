@@ -140,3 +140,5 @@ clean-checkout-spares-eco-sessions,r19,c0a101c,15_eco_4,-29.1,,1.7,,0,
 clean-checkout-spares-eco-sessions,r19,c0a101c,16_eco_vt,18.0,,1.7,,0,
 clean-checkout-spares-eco-sessions,r19,c0a101c,6_final_signoff,18.0,0.0,1.7,,1,
 clean-checkout-spares-eco-sessions-repeat,r20,c0a101c,6_final,18.0,0.0,1.7,,,
+spare-cells-on-r18-copy,b31,4121d21,9_place_detail,14.9,0.0,,,,
+tree-repair-refactor-on-r18-copy,b32,c2a08cb,12_repair,-0.0,,9.0,,,
