@@ -152,16 +152,66 @@ puts [format "round %d: %d instances added, %d routed nets touched" $round \
 global_connect
 
 # ROUTE
-# Every signal wire is taken up, and the block is routed again, globally and
+# Every signal wire is taken up and the block is routed again, globally and
 # then in detail. The track assignment takes up the guides of every net
 # anyway, so rerouting only the touched nets leaves the router with hundreds
 # of thousands of markers. An incremental global route, started in a session
 # that had not routed the block itself, stopped the setup repair with
 # GRT-0703 on pins that the repair had moved, so the global route is made
-# afresh. The detailed router resolves what congestion it leaves.
+# afresh, and every net that the round did not touch then gets back the
+# guides that it was last routed on. Without that, the fresh global route
+# moved the clock nets and the slow nets after the trim and the repair had
+# judged their wires. The detailed router resolves what congestion is left.
+proc guide_list {net} {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+            [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    return $guides
+}
+
+# The guides of every routed net outside touched that has guides, by net name.
+proc kept_guides {touched} {
+    set skip {}
+    foreach net $touched {
+        dict set skip [$net getName] 1
+    }
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+        set guides [guide_list $net]
+        if {[llength $guides]} {
+            dict set kept [$net getName] $guides
+        }
+    }
+    return $kept
+}
+
+# A net's guides are a list in which each new guide comes first, so they
+# are made again in reverse to keep their order.
+proc restore_guides {kept} {
+    set block [ord::get_db_block]
+    dict for {name guides} $kept {
+        set net [$block findNet $name]
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach guide [lreverse $guides] {
+            lassign $guide layer via_layer x0 y0 x1 y1 congested jumper to_term
+            set made [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $made setIsJumper $jumper
+            $made setIsConnectedToTerm $to_term
+        }
+    }
+    return [dict size $kept]
+}
+
 if {![llength $touched] && [llength [$block getInsts]] == $instances} {
     puts "round $round changed nothing"
 } else {
+    set kept [kept_guides $touched]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
@@ -170,6 +220,7 @@ if {![llength $touched] && [llength [$block getInsts]] == $instances} {
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+    puts "round $round: nets on their last guides: [restore_guides $kept]"
     detailed_route -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_end_iter $drt_end_iteration -verbose 1
 }
 write_db $build_dir/15_eco_$round.odb
