@@ -16,6 +16,7 @@ read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 source $platform_dir/setRC.tcl
+set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set block [ord::get_db_block]
@@ -70,12 +71,66 @@ proc load_parasitics {spef} {
     read_spef -corner ff $spef
 }
 
+set eco_estimate_min_ff 5.0
+
+# The placement estimate per unit length is scaled so that, summed over the
+# nets with at least min_ff of extracted wire, it gives the extracted wire
+# capacitance at SS, for clock and for signal nets apart. Unscaled, it gave
+# 23% less than the extraction over such nets (45% less on nets over 20 fF),
+# so a net that a repair touched looked faster than its wires would be once
+# routed, and the rounds started 40 ps and more below the slack that the
+# last repair had reached. Resistance is scaled by the same factor.
+# The wire resistance and capacitance per um that the estimate of kind
+# (signal or clock) uses at scene, in the session's units.
+proc wire_rc_of {kind scene} {
+    set per_um [sta::distance_ui_sta 1.0]
+    set kind [expr {$kind eq "clock" ? "clk" : $kind}]
+    return [list [sta::resistance_sta_ui [expr {[est::wire_${kind}_resistance $scene] * $per_um}]] \
+        [sta::capacitance_sta_ui [expr {[est::wire_${kind}_capacitance $scene] * $per_um}]]]
+}
+
+proc calibrate_estimate {spef min_ff report} {
+    set scene [sta::find_scene ss]
+    set extracted {}
+    foreach net [get_nets *] {
+        set cap [expr {[$net wire_capacitance $scene max] * 1e15}]
+        if {$cap >= $min_ff} {
+            set kind [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? "clock" : "signal"}]
+            dict lappend extracted $kind [list $net $cap]
+        }
+    }
+    estimate_parasitics -placement
+    foreach kind {signal clock} {
+        set extracted_sum 0.0
+        set estimated_sum 0.0
+        foreach entry [expr {[dict exists $extracted $kind] ? [dict get $extracted $kind] : {}}] {
+            lassign $entry net cap
+            set extracted_sum [expr {$extracted_sum + $cap}]
+            set estimated_sum [expr {$estimated_sum + [$net wire_capacitance $scene max] * 1e15}]
+        }
+        if {$estimated_sum <= 0.0} {
+            error "estimate calibration: no $kind net with $min_ff fF of extracted wire"
+        }
+        set scale [expr {$extracted_sum / $estimated_sum}]
+        set rc [wire_rc_of $kind $scene]
+        puts $report [format "%-6s nets %5d  extracted %9.1f fF  estimated %9.1f fF  scale %.3f" $kind \
+            [llength [dict get $extracted $kind]] $extracted_sum $estimated_sum $scale]
+        set_wire_rc -$kind -resistance [expr {[lindex $rc 0] * $scale}] -capacitance [expr {[lindex $rc 1] * $scale}]
+    }
+    read_spef -corner ss $spef
+    read_spef -corner ff $spef
+}
+
 # EXTRACTION
 # The kit has one set of extraction rules, which serves both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_$round.spef
 read_spef -corner ss $build_dir/eco_$round.spef
 read_spef -corner ff $build_dir/eco_$round.spef
+set calibration_report [open $build_dir/reports/eco_estimate_$round.txt w]
+calibrate_estimate $build_dir/eco_$round.spef $eco_estimate_min_ff $calibration_report
+close $calibration_report
+puts [file_text $build_dir/reports/eco_estimate_$round.txt]
 puts "round $round on extracted wires"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -111,9 +111,14 @@ power out, so it is an estimate.
   compared, and the models have no shift mode (doc/integration.rst).
 - ECO rounds read their own SPEF with up to 1,001 warnings (STA-1651) of a
   pin not connected to the net that the SPEF names (r19: 1,001, 56, 1,001
-  and none in rounds 1 to 4), for nets such as
-  e4_tap_class[18] in u_merge. Sign-off extracts and reads its own SPEF.
-  Not traced.
+  and none in rounds 1 to 4). Traced in r19's round logs: the first comes
+  where the round reads its SPEF again after its own edits, the leaf moves
+  and pads of the tree rounds and the split of slow and scan-enable nets,
+  and the pins named are those that the edits moved to another net, such
+  as a clock gate behind a new pad. A net so edited keeps the extracted
+  network of its old pins until the next round's extraction, so the repair
+  between times it partly on stale wires; how far that moves its figures is
+  not measured. Sign-off extracts and reads its own SPEF.
 - The ECO stage's window trim judges SS alone, and the flavour trim after
   it can move a subtree only by its cells' flavour difference.
 
