@@ -139,6 +139,14 @@ report_check_types -max_slew -max_capacitance
 set snapshot [placement_snapshot]
 set instances [llength [$block getInsts]]
 
+# The incremental global route is opened before the round's edits, so that
+# it sees which nets they move, and routes those nets again around the
+# wires of the others when it is closed.
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # CLOCK TREE
 # The first tree_rounds rounds move leaves back to their pins (the first
 # round only) and balance the tree on the extracted wires. The later rounds
@@ -192,8 +200,10 @@ if {$split} {
 set_case_analysis 0 [get_ports scan_en]
 
 # An error in the setup repair ends that repair only, and the round goes on
-# with the changes made before it.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
+# with the changes made before it. The repair removes no buffer: a removed
+# buffer merges two nets, and the open global route, which holds no routes
+# in a fresh session, then stopped the repair with GRT-0703.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal} message]} {
     puts "round $round: setup repair stopped: $message"
 }
 repair_functional_hold
@@ -207,16 +217,16 @@ puts [format "round %d: %d instances added, %d routed nets touched" $round \
 global_connect
 
 # ROUTE
-# Every signal wire is taken up and the block is routed again, globally and
-# then in detail. The track assignment takes up the guides of every net
-# anyway, so rerouting only the touched nets leaves the router with hundreds
-# of thousands of markers. An incremental global route, started in a session
-# that had not routed the block itself, stopped the setup repair with
-# GRT-0703 on pins that the repair had moved, so the global route is made
-# afresh, and every net that the round did not touch then gets back the
-# guides that it was last routed on. Without that, the fresh global route
-# moved the clock nets and the slow nets after the trim and the repair had
-# judged their wires. The detailed router resolves what congestion is left.
+# The incremental global route is closed: it routes the nets whose pins the
+# round moved, around the wires of all others. It writes the guides of
+# every net, and any net that it did not route again (every untouched net,
+# and a touched net whose pins stayed in their grid cells) gets back the
+# guides it was last routed on. A global route made afresh in place of this
+# (trial b34) put touched nets on long detours in M2 and M3. Then every
+# signal wire is taken up and the block is routed in detail on the guides:
+# the track assignment takes up the guides of every net anyway, so rerouting
+# only the touched nets leaves the router with hundreds of thousands of
+# markers. The detailed router resolves what congestion is left.
 proc guide_list {net} {
     set guides {}
     foreach guide [$net getGuides] {
@@ -227,29 +237,32 @@ proc guide_list {net} {
     return $guides
 }
 
-# The guides of every routed net outside touched that has guides, by net name.
-proc kept_guides {touched} {
+# The guides of every routed net that has guides, by net name.
+proc net_guides {} {
+    set guides {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set net_guides [guide_list $net]
+        if {[llength $net_guides]} {
+            dict set guides [$net getName] $net_guides
+        }
+    }
+    return $guides
+}
+
+# Gives each net in saved its saved guides back if it is not in touched or
+# has no guides now. A net's guides are a list in which each new guide
+# comes first, so they are made again in reverse to keep their order.
+proc restore_guides {saved touched} {
+    set block [ord::get_db_block]
     set skip {}
     foreach net $touched {
         dict set skip [$net getName] 1
     }
-    set kept {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
-        set guides [guide_list $net]
-        if {[llength $guides]} {
-            dict set kept [$net getName] $guides
-        }
-    }
-    return $kept
-}
-
-# A net's guides are a list in which each new guide comes first, so they
-# are made again in reverse to keep their order.
-proc restore_guides {kept} {
-    set block [ord::get_db_block]
-    dict for {name guides} $kept {
+    set restored 0
+    dict for {name guides} $saved {
         set net [$block findNet $name]
+        if {$net eq "NULL" || ([dict exists $skip $name] && [llength [$net getGuides]])} continue
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
@@ -259,23 +272,30 @@ proc restore_guides {kept} {
             $made setIsJumper $jumper
             $made setIsConnectedToTerm $to_term
         }
+        incr restored
     }
-    return [dict size $kept]
+    return $restored
 }
 
+set saved [net_guides]
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+puts "round $round: nets on their last guides: [restore_guides $saved $touched]"
+set unguided 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+        incr unguided
+    }
+}
+if {$unguided} {
+    error "round $round: $unguided nets with two pins or more have no guides"
+}
 if {![llength $touched] && [llength [$block getInsts]] == $instances} {
     puts "round $round changed nothing"
 } else {
-    set kept [kept_guides $touched]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
-    foreach {layer adjustment} $route_adjustments {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
-    puts "round $round: nets on their last guides: [restore_guides $kept]"
     detailed_route -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_end_iter $drt_end_iteration -verbose 1
 }
 write_db $build_dir/15_eco_$round.odb
