@@ -15,8 +15,8 @@ Every measured figure below comes from run r18 and from its views as read
 back in run v04, with the timing models of the current flow. These figures
 sit in the tables marked *run r18*. Figures in other tables are targets and
 constraints. The current flow adds spare cells, which r18's database does
-not hold, and its own clean runs (r19 and r20) do not yet pass sign-off, as
-listed under Open items.
+not hold, and its own clean runs (r19 and r20, then r21) do not yet pass
+every check, as listed under Open items.
 
 Views
 -----
@@ -607,8 +607,11 @@ weak, with the figures of run r18 (*Ridgway-MAG*, section Open items):
 
 The current flow's runs r19 and r20 built equal databases, but they miss the
 slew limit at 9 pins, leave one M4 routing marker, and spread the clock
-over 92.7 ps at SS (window subtree 66.1 ps at FF). Their views were not
-made, and no release is cut from them.
+over 92.7 ps at SS (window subtree 66.1 ps at FF). Run r21 (commit 22e16df)
+meets the slew limits, routes clean and spreads the block's clock over
+64.3 ps at most, but its window subtree spreads over 36.9 / 45.9 / 53.0 ps
+at SS / TT / FF, against 30. No views were made from these runs, and no
+release is cut from them.
 
 The views add items of their own, measured in run v04:
 

@@ -142,3 +142,9 @@ clean-checkout-spares-eco-sessions,r19,c0a101c,6_final_signoff,18.0,0.0,1.7,,1,
 clean-checkout-spares-eco-sessions-repeat,r20,c0a101c,6_final,18.0,0.0,1.7,,,
 spare-cells-on-r18-copy,b31,4121d21,9_place_detail,14.9,0.0,,,,
 tree-repair-refactor-on-r18-copy,b32,c2a08cb,12_repair,-0.0,,9.0,,,
+clean-checkout-eco-kept-guides,r21,22e16df,15_eco_4,-23.1,,8.0,,0,
+clean-checkout-eco-kept-guides,r21,22e16df,16_eco_vt,16.9,,7.7,,0,
+clean-checkout-eco-kept-guides,r21,22e16df,6_final_signoff,16.9,0.0,7.7,,0,
+clean-checkout-eco-kept-guides-repeat-stopped,r22,22e16df,15_eco_2,-43.6,,-2.0,,,
+eco-estimate-probes-on-r18-r19-r21,b33,22e16df,15_eco_2,-43.6,,,,,
+eco-scaled-estimate-fresh-groute-on-r21-copy,b34,17fbb50,15_eco_1,-105.8,,-2.1,,,

@@ -26,47 +26,59 @@ reads SIGNOFF PASS (Releases, below). Release 1.2 is not cut yet.
 
 The flow of this commit differs from r18's in four ways. The block carries
 432 spare cells for metal-only changes. Each ECO round is a make stage and
-an OpenROAD session of its own, routed afresh. The hand-off timing models
-are never optimistic against the block (run v04). The flow scripts were
-refactored and their comments cleared of the run history. Runs r19 and r20
+an OpenROAD session of its own. The hand-off timing models are never
+optimistic against the block (run v04). The flow scripts were refactored
+and their comments cleared of the run history. Runs r19 and r20
 (runs/r19.rst), two clean checkouts of commit c0a101c side by side, built
-equal databases, DEF, netlists, SPEF and GDS, so a build of one commit now
-repeats. But r19 reads **SIGNOFF FAIL** on 9 slew pins and one M4 routing
-marker, and our skew check fails: the block at 92.7 ps and the window
-subtree at 66.1 ps, against 80 and 30. By our reading, routing every net
-afresh in every ECO round moves the clock and slow nets after the last repair has judged
-them. These misses stand in signoff/pending, and the next attempt keeps
-the last round's global routes for the nets that a round does not touch.
+equal databases, DEF, netlists, SPEF and GDS, so a build of one commit
+repeats; runs r21 and r22 (commit 22e16df) were equal as far as r22 ran.
+
+The latest full run is r21 (runs/r21.rst, commit 22e16df), whose ECO
+rounds give each net that they do not touch its last guides back. It cured
+r19's slew misses, its routing marker and its block skew. Sign-off found
+nothing to fail but the two pending rows that r19 had left, so it read
+**SIGNOFF FAIL** on those rows alone, and they are now removed. One own
+check still fails: the window subtree's skew, 36.9 / 45.9 / 53.0 ps at SS /
+TT / FF against 30.
+
+Probes b33 traced the rounds' losses of about 40 ps of setup each to the
+repair's placement estimate, which sees long nets up to a third lighter
+than the extraction. This commit scales that estimate to each round's
+extraction. Trial b34 showed that the fresh global route then costs more,
+and this commit goes back to r18's incremental global route, opened before
+a round's edits and closed after them. That flow has run only as trial b35,
+on a copy of r21's build folder (runs/b35.rst), and not from a clean
+checkout.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
-202.932 x 135.540 um. Run r19's block holds 49,766 instances
-against the planned 50,000: 35,601 from synthesis with scan, 2,664 clock
-tree cells, 1,041 delay cells on scan links, 1,084 hold delay cells, 3,781
+202.932 x 135.540 um. Run r21's block holds 49,671 instances
+against the planned 50,000: 35,599 from synthesis with scan, 2,690 clock
+tree cells, 965 delay cells on scan links, 1,066 hold delay cells, 3,756
 repair buffers, 432 spare cells, 5,140 taps and end caps and 23 macros,
-with 362,749 fillers apart.
+with 363,044 fillers apart.
 
 ## Targets
 
-The table gives run r19 (commit c0a101c), the latest clean checkout,
-beside release 1.1's run r18 (commit e63c73b). r20 equals r19.
+The table gives run r21 (commit 22e16df), the latest clean checkout run
+to the end, beside release 1.1's run r18 (commit e63c73b).
 
-| Target | Limit | Run r19 | Run r18, release 1.1 | Source |
+| Target | Limit | Run r21 | Run r18, release 1.1 | Source |
 |---|---|---|---|---|
 | Throughput | 1,000 M descriptors/s | 1,000 | 1,000 | sign-off bench |
 | Latency, accept to record | at most 12 cycles | 8 | 8 | sign-off bench |
-| Setup at SS, func | WNS >= 0 | met: +18.0 ps | met: +14.0 ps | sign-off slack |
-| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+216.9 ps at TT) | met (+178.0 ps at TT) | sign-off slack |
-| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +5.1 / +5.2 / +1.7 ps | met: +9.0 / +12.4 / +5.2 ps | sign-off slack |
-| Slew and capacitance | Liberty limits | **missed**: 9 pins, worst 0.3646 ns against 0.32 at SS | met | sign-off electrical |
-| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | **missed**: block 92.7 / 82.4 / 78.3 ps, window 51.8 / 58.4 / 66.1 ps | met: block 65.8 / 58.2 / 55.5 ps, window 22.0 / 21.5 / 25.1 ps | `make check-clock_skew` |
-| Clock-pin slew and port skew | sign-off limits | met: 33.9 ps against 60, 31.4 ps against 50 | met: 42.8 ps, 27.3 ps | sign-off clocks |
-| Routing | no marker | **missed**: one M4 marker, VDD to net4648 | none | sign-off routing |
+| Setup at SS, func | WNS >= 0 | met: +16.9 ps | met: +14.0 ps | sign-off slack |
+| Setup at TT and FF, shift at every corner | WNS >= 0 | met (+212.8 ps at TT) | met (+178.0 ps at TT) | sign-off slack |
+| Hold at SS, TT and FF, func and shift | WNS >= 0 | met: +16.6 / +12.7 / +7.7 ps | met: +9.0 / +12.4 / +5.2 ps | sign-off slack |
+| Slew and capacitance | Liberty limits | met: worst 0.2717 ns against 0.32 at SS | met | sign-off electrical |
+| Clock skew, SS / TT / FF, both modes | 80 ps, window subtree 30 ps | block met: 63.2 / 58.2 / 64.3 ps; window **missed**: 36.9 / 45.9 / 53.0 ps | met: block 65.8 / 58.2 / 55.5 ps, window 22.0 / 21.5 / 25.1 ps | `make check-clock_skew` |
+| Clock-pin slew and port skew | sign-off limits | met: 43.5 ps against 60, 25.5 ps against 50 (func) | met: 42.8 ps, 27.3 ps | sign-off clocks |
+| Routing | no marker | none | none | sign-off routing |
 | DRC and LVS | clean | clean | clean (LVS traces metal to the cells' pins, no devices) | sign-off drc and lvs |
 | Static IR drop | 3% per rail | 2.12% (14.9 mV) | 2.12% (14.9 mV) | sign-off ir |
 | Power, workload at TT | | 101.5 mW | 101.5 mW, of which 96.0 mW in the macros (estimate) | sign-off power |
-| Idle power ratio at TT | at most 15% | 12.70% (0.613 of 4.824 mW, estimate) | 12.68% (0.609 of 4.798 mW, estimate) | `make check-idle_power` |
-| SLVT share | at most 32% | 17.73% of 44,603 cells | 17.32% of 43,894 cells | `make check-slvt_share` |
+| Idle power ratio at TT | at most 15% | 12.76% (0.617 of 4.832 mW, estimate) | 12.68% (0.609 of 4.798 mW, estimate) | `make check-idle_power` |
+| SLVT share | at most 32% | 17.68% of 44,508 cells | 17.32% of 43,894 cells | `make check-slvt_share` |
 | Outline | 3:2, die at most 28,987 um2 | 207.252 x 139.860 um, 28,986 um2 | the same | sign-off goals |
 | Withdrawn 128x64 in netlist, LEF list and GDS | none | none in the synthesized and final netlists, the LEF list and the GDS | none | `make check-withdrawn-final` |
 | Scan shift through 16 chains, final netlist | every chain | 16 chains, 10,300 flops, no wrong bit | the same | `make check-scan_shift` |
@@ -88,17 +100,29 @@ power out, so it is an estimate.
 
 ## Open items
 
-- The three misses of r19 above, which we read as one cause: each ECO
-  round routes every net afresh. Trial b30 found that an incremental global route started in a
-  session that has not routed the block stops the resizer with GRT-0703, so
-  the rounds no longer use it, and with it they lost the routes of the
-  nets they did not touch.
-- Hold at FF is met by 1.7 ps in r19 and 5.2 ps in r18, against the 10 ps
-  that the hold repair aims at. In r18 the path was u_ingress.e0_handle[3]
-  to e1_handle[3], whose launching clock arrives 48 ps before the capturing
-  one.
-- The ECO rounds take about 40 minutes each at 8 threads with a second
-  build beside them, 2 hours 34 minutes for the four.
+- The window subtree's skew in r21 (36.9 / 45.9 / 53.0 ps against 30).
+  The ECO rounds' tree trims judge the window on each round's extraction,
+  and the round's reroute then moves it: the eco_vt stage found it at 46.3
+  ps at SS and 57.2 at FF, and its flavour trim can move a subtree only by
+  its cells' flavour difference.
+- The ECO rounds lose about 40 ps of setup each (r21: rounds started at
+  -34.2, -42.0, -43.6 and -13.9 ps after repairs to +10 and +40 ps). Probes
+  b33 found the repair's placement estimate up to a third lighter than the
+  extraction on long nets. The flow of this commit scales the estimate and
+  routes the touched nets incrementally again; it has run only as trial
+  b35, not from a clean checkout, and release 1.2 waits for two clean runs
+  of it.
+- The worst setup paths at the rounds' starts run from u_regs.counter_index
+  to the counters' high parts, whose gated clocks arrive about 100 ps before
+  the launching one; the first round's balance added a pad ahead of the
+  launching branch (runs/b33.rst).
+- The setup repair of the ECO rounds removes no buffer, since a removed
+  buffer stopped it with GRT-0703 while the incremental global route was
+  open in a fresh session (our reading of the router's source, runs/b34.rst).
+- Hold at FF is met by 7.7 ps in r21 and 5.2 ps in r18, against the 10 ps
+  that the hold repair aims at.
+- The ECO rounds took 2 hours 17 minutes for the four in r21, at 8 threads
+  with a second build or a trial beside them.
 - The spare clusters hold no flop. A flop with a tied clock is an unclocked
   register, which sign-off's constrained check rejects, and a clock created
   on its pin would time no path, which its exceptions check rejects. A
@@ -119,8 +143,7 @@ power out, so it is an estimate.
   network of its old pins until the next round's extraction, so the repair
   between times it partly on stale wires; how far that moves its figures is
   not measured. Sign-off extracts and reads its own SPEF.
-- The ECO stage's window trim judges SS alone, and the flavour trim after
-  it can move a subtree only by its cells' flavour difference.
+- The ECO stage's window trim judges SS alone.
 
 The history of the earlier attempts, run by run, is in runs/history.rst,
 and each run and trial has its record in runs/.
@@ -147,9 +170,11 @@ threshold-voltage swaps on the final wires, and fill. It then runs the whole
 `signoff run --record`, our own checks (`make own-checks`), the
 withdrawn-shape check on the final netlist, LEF list and GDS, the access and
 counter proofs with their bad inputs (`make formal-counters
-formal-counters-bad`) and the instance report. Run r19, from a clean checkout at 8 threads with
-r20 beside it, took 70 minutes from synthesis to detailed routing, 2 hours
-34 minutes for the four ECO rounds, 2 for the eco_vt stage and 43 for sign-off, our own checks and the proofs, 4 hours 29 minutes in all.
+formal-counters-bad`) and the instance report. Run r21, from a clean
+checkout at 8 threads with a second build and then a trial beside it, took
+59 minutes from synthesis to detailed routing, 2 hours 17 minutes for the
+four ECO rounds, 2 for the eco_vt stage and 29 for sign-off, our own checks
+and the proofs, 3 hours 48 minutes in all.
 
 `make views` writes the hand-off views from the final database, and `make
 views-compare` reads them back and compares each timing model with the
@@ -207,5 +232,5 @@ Release 1.0 was cut from run r01 (commit 74bfb93) and was not signed off:
 | `flow/` | Yosys and OpenROAD scripts, one per stage, settings in `flow/config.tcl` and `flow/backend.tcl`, constraints by mode in `flow/constraints/` |
 | `signoff/` | sign-off configuration and the specification's locked limits; a pending list (`signoff/pending`) stands here only while a target is open |
 | `scripts/` | our own checks: floorplan, withdrawn shape, four-state reset, scan shift, clock skew, SLVT share, idle power (`make own-checks`); the clock-leaves report (`make clock-leaves`); the build comparison |
-| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last from run r19), run records, the flow history and layout pictures |
+| `runs/` | run table (`runs.csv`), sign-off record (`signoff.csv`, written by `signoff run --record`, last from run r21), run records, the flow history and layout pictures |
 | `tests/cases/` | test inputs written for this project |
