@@ -85,7 +85,7 @@ under 1 fF         29,730  1.01
 
 Summed over the nets of 5 fF and more, the extraction is 1.23 times the
 estimate (1.32 from 10 fF, 1.40 from 20 fF). A repair that resizes the
-driver of such a net therefore sees it up to a third lighter than it is,
+driver of such a net therefore sees it about 30% lighter than it is,
 and the fix it makes is not there once the round's wires are extracted.
 
 The rounds also estimated clock nets with the platform's clock figures

@@ -79,8 +79,8 @@ the window to 36.9 / 53.0 ps.
 
 Keeping the guides cured the slew misses and the routing marker of r19,
 and the block skew. The rounds still lose about 40 ps of setup each.
-Probes b33 traced that to the repair's estimate, which sees long nets up to
-a third lighter than extracted. Trial b34 scaled the estimate and found
+Probes b33 traced that to the repair's estimate, which sees nets of 20 fF
+and more about 30% lighter than extracted. Trial b34 scaled the estimate and found
 that the fresh global route then costs more.
 
 Stages

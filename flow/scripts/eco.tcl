@@ -73,13 +73,6 @@ proc load_parasitics {spef} {
 
 set eco_estimate_min_ff 5.0
 
-# The placement estimate per unit length is scaled so that, summed over the
-# nets with at least min_ff of extracted wire, it gives the extracted wire
-# capacitance at SS, for clock and for signal nets apart. Unscaled, it gave
-# 23% less than the extraction over such nets (45% less on nets over 20 fF),
-# so a net that a repair touched looked faster than its wires would be once
-# routed, and the rounds started 40 ps and more below the slack that the
-# last repair had reached. Resistance is scaled by the same factor.
 # The wire resistance and capacitance per um that the estimate of kind
 # (signal or clock) uses at scene, in the session's units.
 proc wire_rc_of {kind scene} {
@@ -89,6 +82,15 @@ proc wire_rc_of {kind scene} {
         [sta::capacitance_sta_ui [expr {[est::wire_${kind}_capacitance $scene] * $per_um}]]]
 }
 
+# The placement estimate per unit length is scaled so that, summed over the
+# nets with at least min_ff of extracted wire, it gives the extracted wire
+# capacitance at SS, for clock and for signal nets apart. Unscaled, the
+# extraction was 1.23 times the estimate over such nets (1.40 times over
+# nets of 20 fF and more), so a net that a repair touched looked faster than
+# its wires would be once routed, and the rounds started 40 ps and more
+# below the slack that the last repair had reached. Resistance is scaled by
+# the same factor, which no measurement has checked. The extraction is read
+# again at the end.
 proc calibrate_estimate {spef min_ff report} {
     set scene [sta::find_scene ss]
     set extracted {}
@@ -218,10 +220,10 @@ global_connect
 
 # ROUTE
 # The incremental global route is closed: it routes the nets whose pins the
-# round moved, around the wires of all others. It writes the guides of
-# every net, and any net that it did not route again (every untouched net,
-# and a touched net whose pins stayed in their grid cells) gets back the
-# guides it was last routed on. A global route made afresh in place of this
+# round moved, around the wires of all others. Every untouched net, and any
+# touched net that it leaves without guides, then gets back the guides it
+# was last routed on, and a net of two pins or more left without guides
+# stops the round. A global route made afresh in place of this
 # (trial b34) put touched nets on long detours in M2 and M3. Then every
 # signal wire is taken up and the block is routed in detail on the guides:
 # the track assignment takes up the guides of every net anyway, so rerouting

@@ -42,7 +42,7 @@ check still fails: the window subtree's skew, 36.9 / 45.9 / 53.0 ps at SS /
 TT / FF against 30.
 
 Probes b33 traced the rounds' losses of about 40 ps of setup each to the
-repair's placement estimate, which sees long nets up to a third lighter
+repair's placement estimate, which sees nets of 20 fF and more about 30% lighter
 than the extraction. This commit scales that estimate to each round's
 extraction. Trial b34 showed that the fresh global route then costs more,
 and this commit goes back to r18's incremental global route, opened before
@@ -107,7 +107,7 @@ power out, so it is an estimate.
   its cells' flavour difference.
 - The ECO rounds lose about 40 ps of setup each (r21: rounds started at
   -34.2, -42.0, -43.6 and -13.9 ps after repairs to +10 and +40 ps). Probes
-  b33 found the repair's placement estimate up to a third lighter than the
+  b33 found the repair's placement estimate about 30% lighter than the
   extraction on long nets. The flow of this commit scales the estimate and
   routes the touched nets incrementally again; it has run only as trial
   b35, not from a clean checkout, and release 1.2 waits for two clean runs
