@@ -48,7 +48,9 @@ extraction. Trial b34 showed that the fresh global route then costs more,
 and this commit goes back to r18's incremental global route, opened before
 a round's edits and closed after them. That flow has run only as trial b35,
 on a copy of r21's build folder (runs/b35.rst), and not from a clean
-checkout.
+checkout. Its rounds still lost 31 to 52 ps each, so the estimate is not
+the only cause, and the next step is to compare, endpoint by endpoint, what
+a round's repair saw with what the next extraction reads.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
@@ -109,9 +111,11 @@ power out, so it is an estimate.
   -34.2, -42.0, -43.6 and -13.9 ps after repairs to +10 and +40 ps). Probes
   b33 found the repair's placement estimate about 30% lighter than the
   extraction on long nets. The flow of this commit scales the estimate and
-  routes the touched nets incrementally again; it has run only as trial
-  b35, not from a clean checkout, and release 1.2 waits for two clean runs
-  of it.
+  routes the touched nets incrementally again; in trial b35, on a copy of
+  r21's build folder, its rounds started at -34.2, -35.4, -20.8 and -31.7
+  ps, so the loss stands and its cause is not fully known. This flow has
+  not run from a clean checkout, and release 1.2 waits for two clean runs
+  that pass.
 - The worst setup paths at the rounds' starts run from u_regs.counter_index
   to the counters' high parts, whose gated clocks arrive about 100 ps before
   the launching one; the first round's balance added a pad ahead of the
