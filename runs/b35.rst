@@ -43,6 +43,22 @@ u_balancer next. Round 2's hold repair added 13 cells.
 The window's pins at the start of round 4 spread from 497.1 to 547.3 ps at
 SS (r21: 505.3 to 553.5).
 
+Round 4's repair reached +14.3 ps with 8 endpoints left. The eco_vt stage
+then started at -14.7 ps setup and +6.2 ps hold, and made no swap at all:
+every one of the 44 cells on the failing paths was already of the fastest
+flavour or not swappable. The scaled estimate had led the rounds' repairs
+to spend the flavour swaps that r21 left to eco_vt (48 swaps there, from
+-23.1 to +16.9 ps). The window read 54.1 ps at SS and 58.2 at FF, and the
+flavour trim found no swap that helped. The trial was stopped in sign-off,
+at 16:08; it would have missed setup by 14.7 ps.
+
+So this flow is worse than r21's on every figure that reached eco_vt, and
+the flow goes back to r21's ECO rounds (commit 22e16df's eco.tcl): kept
+guides after a fresh global route, the platform's clock figures and no
+estimate scaling. The measurements of probes b33 stand, but a scaled
+estimate needs a flavour budget kept back for eco_vt before it is tried
+again.
+
 Next: a round should print, at its end, the slack that its repair saw at
 the worst few hundred endpoints, and the next round should print the
 extracted slack at the same endpoints, split by whether the round touched

@@ -149,3 +149,4 @@ clean-checkout-eco-kept-guides-repeat-stopped,r22,22e16df,15_eco_2,-43.6,,-2.0,,
 eco-estimate-probes-on-r18-r19-r21,b33,22e16df,15_eco_2,-43.6,,,,,
 eco-scaled-estimate-fresh-groute-on-r21-copy,b34,17fbb50,15_eco_1,-105.8,,-2.1,,,
 eco-scaled-estimate-incremental-groute-on-r21-copy,b35,51bdfd7,15_eco_3,-31.7,,-6.5,,,
+eco-scaled-estimate-incremental-groute-on-r21-copy,b35,51bdfd7,16_eco_vt,-14.7,,6.2,,,

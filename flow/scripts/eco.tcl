@@ -16,7 +16,6 @@ read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_sdc flow/constraints/func.sdc
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -resistance [lindex $clock_wire_rc 0] -capacitance [lindex $clock_wire_rc 1]
 set_dont_use $place_dont_use
 set_routing_layers -signal [join $route_signal_layers -] -clock [join $route_clock_layers -]
 set block [ord::get_db_block]
@@ -71,68 +70,12 @@ proc load_parasitics {spef} {
     read_spef -corner ff $spef
 }
 
-set eco_estimate_min_ff 5.0
-
-# The wire resistance and capacitance per um that the estimate of kind
-# (signal or clock) uses at scene, in the session's units.
-proc wire_rc_of {kind scene} {
-    set per_um [sta::distance_ui_sta 1.0]
-    set kind [expr {$kind eq "clock" ? "clk" : $kind}]
-    return [list [sta::resistance_sta_ui [expr {[est::wire_${kind}_resistance $scene] * $per_um}]] \
-        [sta::capacitance_sta_ui [expr {[est::wire_${kind}_capacitance $scene] * $per_um}]]]
-}
-
-# The placement estimate per unit length is scaled so that, summed over the
-# nets with at least min_ff of extracted wire, it gives the extracted wire
-# capacitance at SS, for clock and for signal nets apart. Unscaled, the
-# extraction was 1.23 times the estimate over such nets (1.40 times over
-# nets of 20 fF and more), so a net that a repair touched looked faster than
-# its wires would be once routed, and the rounds started 40 ps and more
-# below the slack that the last repair had reached. Resistance is scaled by
-# the same factor, which no measurement has checked. The extraction is read
-# again at the end.
-proc calibrate_estimate {spef min_ff report} {
-    set scene [sta::find_scene ss]
-    set extracted {}
-    foreach net [get_nets *] {
-        set cap [expr {[$net wire_capacitance $scene max] * 1e15}]
-        if {$cap >= $min_ff} {
-            set kind [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? "clock" : "signal"}]
-            dict lappend extracted $kind [list $net $cap]
-        }
-    }
-    estimate_parasitics -placement
-    foreach kind {signal clock} {
-        set extracted_sum 0.0
-        set estimated_sum 0.0
-        foreach entry [expr {[dict exists $extracted $kind] ? [dict get $extracted $kind] : {}}] {
-            lassign $entry net cap
-            set extracted_sum [expr {$extracted_sum + $cap}]
-            set estimated_sum [expr {$estimated_sum + [$net wire_capacitance $scene max] * 1e15}]
-        }
-        if {$estimated_sum <= 0.0} {
-            error "estimate calibration: no $kind net with $min_ff fF of extracted wire"
-        }
-        set scale [expr {$extracted_sum / $estimated_sum}]
-        set rc [wire_rc_of $kind $scene]
-        puts $report [format "%-6s nets %5d  extracted %9.1f fF  estimated %9.1f fF  scale %.3f" $kind \
-            [llength [dict get $extracted $kind]] $extracted_sum $estimated_sum $scale]
-        set_wire_rc -$kind -resistance [expr {[lindex $rc 0] * $scale}] -capacitance [expr {[lindex $rc 1] * $scale}]
-    }
-    read_spef -corner ss $spef
-    read_spef -corner ff $spef
-}
-
 # EXTRACTION
 # The kit has one set of extraction rules, which serves both corners.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/eco_$round.spef
 read_spef -corner ss $build_dir/eco_$round.spef
 read_spef -corner ff $build_dir/eco_$round.spef
-set calibration_report [open $build_dir/reports/eco_estimate_$round.txt w]
-calibrate_estimate $build_dir/eco_$round.spef $eco_estimate_min_ff $calibration_report
-close $calibration_report
-puts [file_text $build_dir/reports/eco_estimate_$round.txt]
 puts "round $round on extracted wires"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -140,14 +83,6 @@ report_check_types -max_slew -max_capacitance
 
 set snapshot [placement_snapshot]
 set instances [llength [$block getInsts]]
-
-# The incremental global route is opened before the round's edits, so that
-# it sees which nets they move, and routes those nets again around the
-# wires of the others when it is closed.
-foreach {layer adjustment} $route_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # CLOCK TREE
 # The first tree_rounds rounds move leaves back to their pins (the first
@@ -202,10 +137,8 @@ if {$split} {
 set_case_analysis 0 [get_ports scan_en]
 
 # An error in the setup repair ends that repair only, and the round goes on
-# with the changes made before it. The repair removes no buffer: a removed
-# buffer merges two nets, and the open global route, which holds no routes
-# in a fresh session, then stopped the repair with GRT-0703.
-if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal} message]} {
+# with the changes made before it.
+if {[catch {repair_timing -setup -setup_margin $setup_margin -skip_last_gasp} message]} {
     puts "round $round: setup repair stopped: $message"
 }
 repair_functional_hold
@@ -219,16 +152,16 @@ puts [format "round %d: %d instances added, %d routed nets touched" $round \
 global_connect
 
 # ROUTE
-# The incremental global route is closed: it routes the nets whose pins the
-# round moved, around the wires of all others. Every untouched net, and any
-# touched net that it leaves without guides, then gets back the guides it
-# was last routed on, and a net of two pins or more left without guides
-# stops the round. A global route made afresh in place of this
-# (trial b34) put touched nets on long detours in M2 and M3. Then every
-# signal wire is taken up and the block is routed in detail on the guides:
-# the track assignment takes up the guides of every net anyway, so rerouting
-# only the touched nets leaves the router with hundreds of thousands of
-# markers. The detailed router resolves what congestion is left.
+# Every signal wire is taken up and the block is routed again, globally and
+# then in detail. The track assignment takes up the guides of every net
+# anyway, so rerouting only the touched nets leaves the router with hundreds
+# of thousands of markers. An incremental global route, started in a session
+# that had not routed the block itself, stopped the setup repair with
+# GRT-0703 on pins that the repair had moved, so the global route is made
+# afresh, and every net that the round did not touch then gets back the
+# guides that it was last routed on. Without that, the fresh global route
+# moved the clock nets and the slow nets after the trim and the repair had
+# judged their wires. The detailed router resolves what congestion is left.
 proc guide_list {net} {
     set guides {}
     foreach guide [$net getGuides] {
@@ -239,32 +172,29 @@ proc guide_list {net} {
     return $guides
 }
 
-# The guides of every routed net that has guides, by net name.
-proc net_guides {} {
-    set guides {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-        set net_guides [guide_list $net]
-        if {[llength $net_guides]} {
-            dict set guides [$net getName] $net_guides
-        }
-    }
-    return $guides
-}
-
-# Gives each net in saved its saved guides back if it is not in touched or
-# has no guides now. A net's guides are a list in which each new guide
-# comes first, so they are made again in reverse to keep their order.
-proc restore_guides {saved touched} {
-    set block [ord::get_db_block]
+# The guides of every routed net outside touched that has guides, by net name.
+proc kept_guides {touched} {
     set skip {}
     foreach net $touched {
         dict set skip [$net getName] 1
     }
-    set restored 0
-    dict for {name guides} $saved {
+    set kept {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+        set guides [guide_list $net]
+        if {[llength $guides]} {
+            dict set kept [$net getName] $guides
+        }
+    }
+    return $kept
+}
+
+# A net's guides are a list in which each new guide comes first, so they
+# are made again in reverse to keep their order.
+proc restore_guides {kept} {
+    set block [ord::get_db_block]
+    dict for {name guides} $kept {
         set net [$block findNet $name]
-        if {$net eq "NULL" || ([dict exists $skip $name] && [llength [$net getGuides]])} continue
         foreach guide [$net getGuides] {
             odb::dbGuide_destroy $guide
         }
@@ -274,30 +204,23 @@ proc restore_guides {saved touched} {
             $made setIsJumper $jumper
             $made setIsConnectedToTerm $to_term
         }
-        incr restored
     }
-    return $restored
+    return [dict size $kept]
 }
 
-set saved [net_guides]
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
-puts "round $round: nets on their last guides: [restore_guides $saved $touched]"
-set unguided 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-        incr unguided
-    }
-}
-if {$unguided} {
-    error "round $round: $unguided nets with two pins or more have no guides"
-}
 if {![llength $touched] && [llength [$block getInsts]] == $instances} {
     puts "round $round changed nothing"
 } else {
+    set kept [kept_guides $touched]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -allow_congestion -congestion_report_file $build_dir/reports/eco_congestion_$round.rpt
+    puts "round $round: nets on their last guides: [restore_guides $kept]"
     detailed_route -output_drc $build_dir/reports/eco_drc_$round.rpt -droute_end_iter $drt_end_iteration -verbose 1
 }
 write_db $build_dir/15_eco_$round.odb

@@ -41,16 +41,16 @@ nothing to fail but the two pending rows that r19 had left, so it read
 check still fails: the window subtree's skew, 36.9 / 45.9 / 53.0 ps at SS /
 TT / FF against 30.
 
-Probes b33 traced the rounds' losses of about 40 ps of setup each to the
-repair's placement estimate, which sees nets of 20 fF and more about 30% lighter
-than the extraction. This commit scales that estimate to each round's
-extraction. Trial b34 showed that the fresh global route then costs more,
-and this commit goes back to r18's incremental global route, opened before
-a round's edits and closed after them. That flow has run only as trial b35,
-on a copy of r21's build folder (runs/b35.rst), and not from a clean
-checkout. Its rounds still lost 31 to 52 ps each, so the estimate is not
-the only cause, and the next step is to compare, endpoint by endpoint, what
-a round's repair saw with what the next extraction reads.
+Probes b33 traced part of the rounds' losses of about 40 ps of setup each
+to the repair's placement estimate, which sees nets of 20 fF and more about
+30% lighter than the extraction. Two trials on copies of r21's build
+folder scaled that estimate to each round's extraction: with r21's fresh
+global route (trial b34) round 2 started at -105.8 ps, and with r18's
+incremental global route (trial b35) the rounds still lost 31 to 52 ps
+each and left eco_vt no flavour swap to make, ending 14.7 ps short of
+setup. Both were worse than r21, so the ECO rounds of this commit are
+r21's again (commit 22e16df's eco.tcl), and this commit builds what r21
+built.
 
 The RTL is frozen at commit 2f71d08, and the floorplan script fixes the
 outline that 53% starting utilization gave: die 207.252 x 139.860 um, core
@@ -110,19 +110,19 @@ power out, so it is an estimate.
 - The ECO rounds lose about 40 ps of setup each (r21: rounds started at
   -34.2, -42.0, -43.6 and -13.9 ps after repairs to +10 and +40 ps). Probes
   b33 found the repair's placement estimate about 30% lighter than the
-  extraction on long nets. The flow of this commit scales the estimate and
-  routes the touched nets incrementally again; in trial b35, on a copy of
-  r21's build folder, its rounds started at -34.2, -35.4, -20.8 and -31.7
-  ps, so the loss stands and its cause is not fully known. This flow has
-  not run from a clean checkout, and release 1.2 waits for two clean runs
+  extraction on long nets, but trials b34 and b35, which scaled it, did no
+  better (runs/b34.rst, runs/b35.rst), so the cause is not fully known. The
+  next step is to compare, endpoint by endpoint, what a round's repair saw
+  with what the next extraction reads. Release 1.2 waits for two clean runs
   that pass.
 - The worst setup paths at the rounds' starts run from u_regs.counter_index
   to the counters' high parts, whose gated clocks arrive about 100 ps before
   the launching one; the first round's balance added a pad ahead of the
   launching branch (runs/b33.rst).
-- The setup repair of the ECO rounds removes no buffer, since a removed
-  buffer stopped it with GRT-0703 while the incremental global route was
-  open in a fresh session (our reading of the router's source, runs/b34.rst).
+- In a fresh session the incremental global route stopped the ECO rounds'
+  setup repair with GRT-0703 (trial b30); our reading of the router's source
+  is that a removed buffer's net merge causes it, and in trial b35 a repair
+  that removed no buffer ran without it (runs/b34.rst, runs/b35.rst).
 - Hold at FF is met by 7.7 ps in r21 and 5.2 ps in r18, against the 10 ps
   that the hold repair aims at.
 - The ECO rounds took 2 hours 17 minutes for the four in r21, at 8 threads
