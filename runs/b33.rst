@@ -59,9 +59,11 @@ with ``eco_1.spef``) read -2.0 ps. In between:
   net 142.5 and 143.4 um).
 
 Round 2's repair started at -42.0 ps and ended at +10.1 ps with 26 cells
-resized and 3 buffers added; round 3 then read -43.6 ps. So the losses
-are not from wires that the router moved: the repair judged the nets it
-touched on other wires than those it left them with.
+resized and 3 buffers added; round 3 then read -43.6 ps. On this path the loss is not from wires that
+the router moved. Our reading was that the repair judged the nets it
+touched on other wires than those it left them with; trial b35
+(runs/b35.rst) later showed that a scaled estimate does not remove the
+loss, so that reading explains at most part of it.
 
 The estimate under the extraction
 ---------------------------------

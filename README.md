@@ -104,7 +104,7 @@ power out, so it is an estimate.
 
 - The window subtree's skew in r21 (36.9 / 45.9 / 53.0 ps against 30).
   The ECO rounds' tree trims judge the window on each round's extraction,
-  and the round's reroute then moves it: the eco_vt stage found it at 46.3
+  and by our reading the round's reroute then moves it: the eco_vt stage found it at 46.3
   ps at SS and 57.2 at FF, and its flavour trim can move a subtree only by
   its cells' flavour difference.
 - The ECO rounds lose about 40 ps of setup each (r21: rounds started at
