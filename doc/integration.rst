@@ -593,8 +593,15 @@ estimates:
 Open items
 ----------
 
-Run r24 meets every sign-off check and every check of our own. What remains
-weak, with the figures of run r24 (*Ridgway-MAG*, section Open items):
+Run r24 meets every sign-off check and every check of our own, but the
+block misses one requirement. The flow table is not the exact-match table
+that the requirements ask for (Function), because four 256x64 macros leave
+61 bits of tag a way against the 104-bit 5-tuple. Two flows with the same
+protocol and ports whose addresses agree in flow hash bits 28:0 share an entry
+(*Ridgway-MAG interface*, section Session bitmaps).
+
+What remains weak, with the figures of run r24 (*Ridgway-MAG*, section Open
+items):
 
 - Hold at FF is met by 0.6 ps, on the scan link from
   ``u_window.e5_ways[224]`` to ``u_egress.fifo[1011]``, against the 10 ps

@@ -173,7 +173,7 @@ Record
    * - 62
      - flow hit
    * - 63
-     - duplicate seen
+     - duplicate seen (the window's decision, whatever ``DEDUP`` removes)
    * - 79:64
      - flow hash, bits 15:0
 
@@ -274,7 +274,8 @@ other than the descriptor's tap. Then:
 
 The written way gets ``{T, tap, now}``. Every other way that is not present is
 cleared to zero, and the rest keep their contents. The current seen bit of the
-set is then set. This happens for every accepted descriptor, duplicates too.
+set is then set. The clearing of ways that are not present and the seen bit
+apply to every accepted descriptor, duplicates too.
 
 Ways older than 128 ticks are cleared, and a set that no descriptor has used
 since the previous period began reads as empty. Between two accesses that keep a seen
@@ -341,11 +342,11 @@ Registers
 ---------
 
 APB byte addresses. Bits not listed read as zero. Unmapped addresses complete
-in their first access cycle
-with ``pslverr`` and no effect, and read as zero. The APB side starts a
-transfer in the first cycle in which ``psel`` is high, so a transfer whose
-setup phase falls while the APB side is still leaving reset is taken up in its
-first access cycle. A write to a read-only register is ignored without an error.
+in their first access cycle with ``pslverr`` and no effect, and read as zero.
+The APB side starts a transfer in the first cycle in which ``psel`` is high, so
+a transfer whose setup phase falls while the APB side is still leaving reset is
+taken up in its first access cycle, and an error then comes in its second
+access cycle. A write to a read-only register is ignored without an error.
 
 .. list-table::
    :header-rows: 1
@@ -367,23 +368,23 @@ first access cycle. A write to a read-only register is ignored without an error.
      - bits 7:0 ``now``
    * - 0x0008
      - ``PRESCALE``
-     - RW, slot
+     - RW, slot on write
      - 0
      - bits 19:0, ticks every ``PRESCALE + 1`` cycles
    * - 0x000C
      - ``INTERVAL``
-     - RW, slot
+     - RW, slot on write
      - 16
      - bits 6:0 of the written value, in ticks; a value of bits 6:0 above 64
        is stored as 64, and bits 31:7 are ignored
    * - 0x0010
      - ``DEDUP_LO``
-     - RW, slot
+     - RW, slot on write
      - 0
      - dedup enable of sessions 31:0
    * - 0x0014
      - ``DEDUP_HI``
-     - RW, slot
+     - RW, slot on write
      - 0
      - dedup enable of sessions 63:32
    * - 0x0020 to 0x002C
@@ -393,7 +394,7 @@ first access cycle. A write to a read-only register is ignored without an error.
      - staging register, bits 31:0 to 127:96
    * - 0x0030
      - ``TABLE_CMD``
-     - RW, slot
+     - RW, slot on write
      - 0
      - bits 15:0 index, bits 19:16 table, bit 31 write (1) or read (0)
    * - 0x0100 + 8i
@@ -425,20 +426,21 @@ Counters, ``i`` from 0 to 49:
 
 Counters are 48 bits wide and wrap. A read of ``COUNT_LO[i]`` returns bits
 31:0 and copies bits 47:32 of the same value into the holding register, which
-every ``COUNT_HI`` address returns. Software reads the low word first, so the
-two halves are one sample even when the low word carries between the reads. A
-write of any value to ``COUNT_LO[i]`` clears the counter. An increment at the
-clearing edge is kept, so the counter then reads 1. A read at an incrementing
-edge returns the value before that edge.
+every ``COUNT_HI`` address returns. The holding register is in the core, so a
+core reset clears it and an APB reset leaves it. Software reads the low word
+first, so the two halves are one sample even when the low word carries between
+the reads. A write of any value to ``COUNT_LO[i]`` clears the counter. An
+increment at the clearing edge is kept, so the counter then reads 1. A read at
+an incrementing edge returns the value before that edge.
 
 Tables
 ~~~~~~
 
 A table is written from ``STAGE`` and read into ``STAGE`` through ``TABLE_CMD``.
-A read fills the whole staging register, unused bits zero. A table code above
-5, or an index beyond the table, completes with ``pslverr`` in its first access
-cycle, takes no slot and leaves ``TABLE_CMD`` unchanged. Bits 30:20 of
-``TABLE_CMD`` read as zero.
+A read fills the whole staging register, unused bits zero. A write leaves
+``STAGE`` unchanged. A table code above 5, or an index beyond the table,
+completes with ``pslverr`` in its first access cycle, takes no slot and leaves
+``TABLE_CMD`` unchanged. Bits 30:20 of ``TABLE_CMD`` read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -481,15 +483,16 @@ Access slots
 ~~~~~~~~~~~~
 
 A write to ``PRESCALE``, ``INTERVAL``, ``DEDUP_LO``, ``DEDUP_HI`` or
-``TABLE_CMD`` is carried by an access slot. The ingress holds ``in_ready`` low
-for one cycle, and the change applies to every descriptor accepted after that
-cycle and to none accepted before it, although the earlier ones are still in
-the pipeline. The slot is taken a fixed few cycles after the request reaches the core.
-Its cycle relative to the descriptors is not observable across the clock
-crossing, so a testbench finds it as the cycle in which ``in_ready`` is low
-while a credit is free. If ``in_ready`` would have been low anyway for want of
-credit, the slot still takes that cycle. A table read through ``TABLE_CMD`` uses a slot in the same
-way and returns the entry as it stands at that boundary.
+``TABLE_CMD`` is carried by an access slot, and an APB read of them takes none.
+The ingress holds ``in_ready`` low for one cycle, and the change applies to
+every descriptor accepted after that cycle and to none accepted before it,
+although the earlier ones are still in the pipeline. The slot is taken a fixed
+few cycles after the request reaches the core. Its cycle relative to the
+descriptors is not observable across the clock crossing, so a testbench finds it
+as the cycle in which ``in_ready`` is low while a credit is free. If
+``in_ready`` would have been low anyway for want of credit, the slot still takes
+that cycle. A table read through ``TABLE_CMD`` uses a slot in the same way and
+returns the entry as it stands at that boundary.
 
 The APB transfer that starts a slot completes only after the slot has passed
 the stage that uses the change, so the next APB transfer sees its result.
@@ -551,10 +554,10 @@ APB transfers and the core reset:
   synchronizer in the ``pclk`` domain, every transfer completes in its first
   access cycle with ``pslverr`` high, ``prdata`` zero and no effect.
 * A transfer that is pending when the core reset takes hold completes with
-  ``pslverr`` and no lasting effect, unless the core had already executed it
-  and its acknowledge had entered the synchronizer. It then completes normally,
-  and a read returns the correct data, because the core's read-data register is
-  loaded only by a read and is not reset.
+  ``pslverr``, ``prdata`` zero and no lasting effect, unless the core had
+  already executed it and its acknowledge had entered the synchronizer. It then
+  completes normally, and a read returns the correct data, because the core's
+  read-data register is loaded only by a read and is not reset.
 * No transfer is executed twice. The core takes a new request only after its
   sweep and after it has seen the request level low.
 
@@ -563,9 +566,11 @@ APB reset
 
 ``presetn`` takes hold at the second ``pclk`` edge after it falls. From that
 edge ``pready`` is low, so no transfer completes while the APB side is in reset.
-``presetn`` must stay low for at least 3 ``pclk`` cycles. The request to the
-core is dropped. If the core had already taken it, the core finishes it (a
-write then takes effect once, a read has no effect), else it is never executed.
+``presetn`` must stay low for at least 3 ``pclk`` cycles. ``presetn`` resets
+the APB master too, so ``psel`` is low while ``presetn`` is low. The request to
+the core is dropped. If the core had already taken it, the core finishes it (a
+write then takes effect once, a read has no effect, except that a
+``COUNT_LO`` read loads the holding register), else it is never executed.
 After the reset the APB side starts no new request before the core's
 acknowledge is low. The core, its registers, tables and counters are not
 affected.
@@ -573,8 +578,8 @@ affected.
 Both resets
 ~~~~~~~~~~~
 
-Asserted together, in any order or overlap, each acts as above. The first
-transfer after both have ended is served once the core is ready.
+Asserted together, in any order or overlap, each acts as above. After both
+have ended, transfers fail as under Core reset until the core is ready.
 
 Scan
 ----

@@ -263,26 +263,27 @@ The tree as built has these parts of its own besides the stock tree.
   one buffer at the centre of the row.
 - The south row has one buffer for each macro, fed by one buffer at the
   centre of the row.
-- A leaf whose register pins spread over more than 40 um (half perimeter) is
-  split: a copy of its buffer on the same input takes half the pins (a dummy
-  load of the tree builder stays with the original), so the pins keep their
-  depth in the tree and the leaf wire its slew. After the split, a leaf
-  buffer more than 15 um (x plus y) from its pins' centre moves to it.
-- The tree is balanced by pads (one BUFx4 each, counted as 29 ps at SS)
-  against the median arrival of its clock pins: the whole block within 20 ps
-  either side, and the window (every ``u_window`` clock pin, macros with
-  their lead) within 10. A branch with pins outside the band, or early or late by three
-  quarters of a pad on average, gets pads ahead of its top cell or loses pads
-  from a chain above it, as far as its other pins stay in the band. The tree
-  stage does this on placement estimates, and the ECO stage once more in each
-  round but the last on the extracted wires, where it also sizes the window's
-  buffers top-down to the window's median and, in its first round, moves far
-  leaf buffers to their pins once more. The whole block's band does not act
-  on a part of the window's tree; the window's own band does. The ECO
-  stage's last two rounds repair timing and only resize the window's
-  buffers, and after its last route the eco_vt stage makes cells of the
-  failing data paths faster by threshold-voltage flavour on the final wires,
-  with no new route.
+- A leaf whose register pins spread over more than 35 um (half perimeter),
+  or 25 um for a leaf of window pins alone, is split: a copy of its buffer on
+  the same input takes half the pins (a dummy load of the tree builder stays
+  with the original), so the pins keep their depth in the tree and the leaf
+  wire its slew. After the split, a leaf buffer more than 15 um (x plus y)
+  from its pins' centre moves to it.
+- The tree is balanced by pads (one BUFx4 each, counted at the median delay of
+  the tree's pads at SS on the parasitics of the moment) against the median
+  arrival of its clock pins: the whole block within 20 ps either side, and the
+  window (every ``u_window`` clock pin, macros with their lead) within 10. A
+  branch with pins outside the band, or early or late by three quarters of a
+  pad on average, gets pads ahead of its top cell or loses pads from a chain
+  above it, as far as its other pins stay in the band. The tree stage does
+  this on placement estimates, and the ECO stage once more in each round but
+  the last on the extracted wires, where it also sizes the window's buffers
+  top-down to the window's median and, in its first round, moves far leaf
+  buffers to their pins once more. The whole block's band does not act on a
+  part of the window's tree; the window's own band does. The ECO stage's last
+  two rounds repair timing and only resize the window's buffers, and after its
+  last route the eco_vt stage makes cells of the failing data paths faster by
+  threshold-voltage flavour on the final wires, with no new route.
 
 Each row's centre buffer is fed from the net of the tree that clocks its
 macros closest to 20 ps ahead of their flops, and no macro buffer hangs on a

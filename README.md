@@ -3,12 +3,12 @@
 Ridgway-MAG is the mirror-session classifier and duplicate filter of a packet
 broker's forwarding slice. It accepts one 192-bit parsed descriptor in every
 cycle of a 1.0 GHz core clock, looks up the mirror sessions that want the packet
-(tap, VLAN class and exact-match flow tables), drops a copy that another tap has
-already delivered within a programmed interval, balances the sessions over
-tool-port groups and emits an 80-bit forwarding record with a 32-port tool
-bitmap. It is one flat block on ASAP7 with 23 SRAM macros, built for the SRAM
-release that withdraws the two-port 128x64: the duplicate window uses sixteen
-two-port 64x64 macros.
+(tap, VLAN class and flow tables), drops a copy that another tap has already
+delivered within a programmed interval, balances the sessions over tool-port
+groups and emits an 80-bit forwarding record with a 32-port tool bitmap. It is
+one flat block on ASAP7 with 23 SRAM macros, built for the SRAM release that
+withdraws the two-port 128x64: the duplicate window uses sixteen two-port 64x64
+macros.
 
 ![Routed layout, run r24](runs/routed.png)
 
@@ -84,7 +84,17 @@ power out, so it is an estimate.
 
 ## Open items
 
-Nothing fails in release 1.2. What remains weak:
+Release 1.2 passes sign-off and every check of our own, but it misses one
+requirement:
+
+- The flow table is not the exact-match table that the requirements ask for
+  (Function). Four 256x64 macros leave 61 bits of tag a way against the
+  104-bit 5-tuple, so the table keys on protocol, both ports and flow hash
+  bits 28:8 in the set of hash bits 7:0. Two flows with the same protocol
+  and ports whose addresses agree in hash bits 28:0 share an entry
+  (*Ridgway-MAG interface*, section Session bitmaps).
+
+What remains weak:
 
 - Hold at FF is met by 0.6 ps and at SS by 3.1 ps, on the scan link from
   `u_window.e5_ways[224]` to `u_egress.fifo[1011]`, against the 10 ps that
