@@ -276,13 +276,13 @@ The tree as built has these parts of its own besides the stock tree.
   branch with pins outside the band, or early or late by three quarters of a
   pad on average, gets pads ahead of its top cell or loses pads from a chain
   above it, as far as its other pins stay in the band. The tree stage does
-  this on placement estimates, and the ECO stage once more in each round but
-  the last on the extracted wires, where it also sizes the window's buffers
-  top-down to the window's median and, in its first round, moves far leaf
+  this on placement estimates, and the ECO stage once more in its first two
+  rounds on the extracted wires, where the first round also moves far leaf
   buffers to their pins once more. The whole block's band does not act on a
   part of the window's tree; the window's own band does. The ECO stage's last
-  two rounds repair timing and only resize the window's buffers, and after its
-  last route the eco_vt stage makes cells of the failing data paths faster by
+  two rounds leave the tree's cells and pads in place and only resize the
+  window's buffers, top-down to the window's median. After its last route the
+  eco_vt stage makes cells of the failing data paths faster by
   threshold-voltage flavour on the final wires, with no new route.
 
 Each row's centre buffer is fed from the net of the tree that clocks its
